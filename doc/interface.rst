@@ -149,6 +149,8 @@ Fields and chunks
 
 The active schema gives each word of each segment up to eight field entries (slots 0 to 7). An entry has a valid bit, a column number (0 to 63) and a byte mask over the word's eight bytes. The field's width w is the number of bytes in its mask (1 to 8), and its bytes are taken in ascending byte order. A column's data for a block is the concatenation over rows 0 to 127 of each row's field bytes, 128w bytes in all. Chunk i of the column is bytes 32i to 32i+31 of that data, so a column has 4w chunks, numbered 0 to 4w-1. Slice s sends the chunks of its fields in slot s.
 
+Give every valid entry of a bank its own column number, and keep the byte masks of one word's entries apart. The output for a schema that breaks either rule is undefined in both modes.
+
 Word 0 of segment 0 is the null header. It never carries fields, and its schema entries have another use (see the schema store).
 
 Null bitmaps
