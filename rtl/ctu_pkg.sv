@@ -19,6 +19,10 @@ package ctu_pkg;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
+  // credit loops between the slices and the top
+  localparam int SLICE_INPUT_DEPTH = 12;
+  localparam int RECEIVE_DEPTH = 8;
+
   // field table entry as held in the schema store and the slices
   localparam int ENTRY_VALID = 15;
   localparam int ENTRY_COLUMN_LSB = 8;
