@@ -24,8 +24,10 @@ module ctu_bank_ram (
 
   // a read and a write of one address in one cycle are never issued
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable && read_address == write_address))
-      else $error("bank read and write of address %0d in one cycle", read_address);
+    if (read_enable === 1'b1 && write_enable === 1'b1) begin
+      assert (read_address != write_address)
+        else $error("bank read and write of address %0d in one cycle", read_address);
+    end
   end
 
 endmodule
