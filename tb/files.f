@@ -26,5 +26,7 @@ rtl/top/ctu_stream_in.sv
 rtl/top/ctu_transposer.sv
 rtl/ctu_slice.sv
 rtl/scupper_ctu.sv
+tb/cells/AO22x2_ASAP7_75t_L.v
 tb/cells/ICGx1_ASAP7_75t_L.v
+tb/cells/INVx2_ASAP7_75t_L.v
 tb/ctu_tb.sv

@@ -1,0 +1,9 @@
+// Kit cell model for simulation
+module INVx2_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
