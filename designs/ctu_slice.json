@@ -1,0 +1,93 @@
+{
+  "top": "ctu_slice",
+  "files": [
+    "rtl/ctu_pkg.sv",
+    "rtl/lib/ctu_bank_ram.sv",
+    "rtl/lib/ctu_clock_gate.sv",
+    "rtl/slice/ctu_slice_pkg.sv",
+    "rtl/slice/ctu_bank_array.sv",
+    "rtl/slice/ctu_chunk_dispatch.sv",
+    "rtl/slice/ctu_field_table.sv",
+    "rtl/slice/ctu_input_buffer.sv",
+    "rtl/slice/ctu_lane.sv",
+    "rtl/slice/ctu_output_queue.sv",
+    "rtl/slice/ctu_pass_sequencer.sv",
+    "rtl/slice/ctu_read_engine.sv",
+    "rtl/ctu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ctu_tb",
+    "files": [
+      "rtl/lib/ctu_clock_mux.sv",
+      "rtl/lib/ctu_reset_sync.sv",
+      "rtl/lib/ctu_schema_ram.sv",
+      "rtl/lib/ctu_sync.sv",
+      "rtl/top/ctu_apb.sv",
+      "rtl/top/ctu_control.sv",
+      "rtl/top/ctu_null_path.sv",
+      "rtl/top/ctu_output_merge.sv",
+      "rtl/top/ctu_output_skid.sv",
+      "rtl/top/ctu_receive_queue.sv",
+      "rtl/top/ctu_stream_in.sv",
+      "rtl/top/ctu_transposer.sv",
+      "rtl/scupper_ctu.sv",
+      "tb/cells/AO22x2_ASAP7_75t_L.v",
+      "tb/cells/ICGx1_ASAP7_75t_L.v",
+      "tb/cells/INVx2_ASAP7_75t_L.v",
+      "tb/ctu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice1",
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=stall",
+      "+test=reverse",
+      "+test=roundtrip",
+      "+test=errors",
+      "+test=apb",
+      "+test=commit",
+      "+test=release",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_minimum +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ctu_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ctu_slice/config.mk",
+    "sdc": [
+      "constraints/ctu_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
