@@ -14,13 +14,34 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# Modes: the drivers sit in a file of their own, since the block's timing
+# views are written without them
 [[mode]]
 name = "func"
-sdc = ["constraints/ctu_slice.sdc"]
+sdc = ["constraints/ctu_slice.sdc", "constraints/ctu_slice_drivers.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ctu_slice.sdc"]
+sdc = ["constraints/ctu_slice.sdc", "constraints/ctu_slice_drivers.sdc"]
+
+# Port budgets: every port is registered on both sides, so the top's band
+# takes 0.40 ns of the period outside the slice in each direction
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 # Scan is stitched in the layout flow; the RTL ties scan_out low.
 [[inserted]]
