@@ -34,5 +34,8 @@ macro-views:
 include flow/ctu_slice/slice.mk
 -include flow/scupper_ctu/top.mk
 
+# Verification and CI
+include checks.mk
+
 .PHONY: all
 all: $(ALL_TARGETS)

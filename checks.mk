@@ -1,0 +1,28 @@
+# Verification and CI targets
+
+SIGNOFF ?= signoff
+CHECKS_OUT := build/checks
+
+# Bench, design description and lock at each level
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function-slice function-top
+function-slice:
+	$(SIGNOFF) run signoff/ctu_slice.toml -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) \
+	  --out $(CHECKS_OUT)/function_slice
+
+function-top:
+	$(SIGNOFF) run signoff/scupper_ctu.toml -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) \
+	  --out $(CHECKS_OUT)/function_top
+
+# Placed slack of both levels against the pending list
+.PHONY: slack-check
+slack-check:
+	$(PYTHON) scripts/check_slack.py --pending signoff/pending \
+	  ctu_slice=build/ctu_slice/reports/placed_timing.txt \
+	  scupper_ctu=build/scupper_ctu/reports/placed_timing.txt
+
+# Everything that CI runs, with a count of passed and failed steps
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/ci.py --log-dir $(CHECKS_OUT)/ci
