@@ -35,6 +35,7 @@ include flow/ctu_slice/slice.mk
 -include flow/scupper_ctu/top.mk
 
 # Verification and CI
+include tools/equivalence.mk
 include checks.mk
 
 .PHONY: all
