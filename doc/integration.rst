@@ -38,7 +38,7 @@ Ports
    * - test
      - 43
      - west
-     - northern part: ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - northern part: ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
 
 The 2,168 south-edge pins stand on M5 at 0.192 um, 416 um centred on the edge, in the fabric's pin order. Vectors run from bit 0 upward, west to east.
 

@@ -125,11 +125,11 @@ Ports of ``scupper_ctu``
      - in
      - ``scan_clk``
      - 1 shifts the scan chains
-   * - ``scan_in[19:0]``
+   * - ``scan_in[23:0]``
      - in
      - ``scan_clk``
      - chain inputs; chains 0 to 15 run through the slices (slice s has chains 4s to 4s+3)
-   * - ``scan_out[19:0]``
+   * - ``scan_out[23:0]``
      - out
      - ``scan_clk``
      - chain outputs, held low while ``test_mode`` is 0

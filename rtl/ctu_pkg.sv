@@ -16,7 +16,7 @@ package ctu_pkg;
 
   // scan chains at the top's ports: four from each slice and the top's own
   localparam int SLICE_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // credit loops between the slices and the top
