@@ -19,6 +19,7 @@ module ctu_stream_in
   // active configuration
   input  logic                stream_enable,
   input  logic                stop_at_boundary,
+  input  logic                output_backlog,
   input  logic                flush,
   input  logic                mode,
   input  logic [3:0]          has_fields,
@@ -366,7 +367,7 @@ module ctu_stream_in
   logic ready_next;
 
   assign hold_occupancy = nullable_any && ((boundary_now && occupied_now[parity_next]) || (boundary_soon && occupied_now[!parity_next]));
-  assign hold_commit = stop_at_boundary && (boundary_now || boundary_soon);
+  assign hold_commit = (stop_at_boundary || output_backlog) && (boundary_now || boundary_soon);
   assign hold_release = last_row_possible && !release_ok;
   assign credits_ready = &(credit_ok | ~reach) && (!bitmap_reach || bitmap_credit_next != '0);
   assign ready_next = stream_enable && !hold_occupancy && !hold_commit && !hold_release && credits_ready;
@@ -380,6 +381,6 @@ module ctu_stream_in
   end
 
   // nothing in flight between the pins and the slices
-  assign input_empty = at_boundary && !ready_d && !block_done && slice_valid == '0;
+  assign input_empty = at_boundary && !taken && !block_done && slice_valid == '0;
 
 endmodule
