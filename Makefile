@@ -36,6 +36,7 @@ include flow/ctu_slice/slice.mk
 
 # Verification and CI
 include tools/equivalence.mk
+include tools/simulation.mk
 include checks.mk
 
 .PHONY: all
