@@ -180,6 +180,7 @@ module scupper_ctu
   logic                bitmap_pop;
   logic [1:0]          occupancy_clear;
   logic                block_done;
+  logic                blocks_backlog;
   logic                input_empty;
   logic                framing_event;
   logic                stream_protocol_event;
@@ -199,6 +200,7 @@ module scupper_ctu
     .in_ready_q           (in_ready_q),
     .stream_enable        (stream_enable),
     .stop_at_boundary     (stop_at_boundary),
+    .output_backlog       (blocks_backlog),
     .flush                (flush),
     .mode                 (active_mode),
     .has_fields           (has_fields),
@@ -332,7 +334,8 @@ module scupper_ctu
     .push_slot_valid  (merge_slot_valid),
     .push_tag         (merge_tag),
     .push_data        (merge_data),
-    .blocks_clear     (blocks_clear)
+    .blocks_clear     (blocks_clear),
+    .blocks_backlog   (blocks_backlog)
   );
 
   ctu_output_skid u_skid (

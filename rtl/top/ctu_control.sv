@@ -79,6 +79,8 @@ module ctu_control
   logic          configured;
   logic          pending_mode;
   logic          pending_bank;
+  logic          held_mode;
+  logic          held_bank;
   logic          active_bank;
   logic [2:0]    drain_count;
   logic [3:0]    slice_idle_q;
@@ -155,7 +157,6 @@ module ctu_control
         slot_total[s] <= '0;
       end
     end else begin
-      flush <= 1'b0;
       load_response <= load_issue;
       load_entry <= load_index[6:0];
       case (commit_state)
@@ -217,6 +218,7 @@ module ctu_control
           active_bank <= pending_bank;
           cfg_enable <= 1'b1;
           stream_enable <= 1'b1;
+          flush <= 1'b0;
           commit_busy <= 1'b0;
           configured <= 1'b1;
           commit_state <= COMMIT_IDLE;
@@ -272,8 +274,6 @@ module ctu_control
   logic [7:0]   held_entry;
   logic         held_upper;
   logic [63:0]  held_data;
-  logic         held_mode;
-  logic         held_bank;
   logic         schema_access;
   logic         status_clear_framing;
   logic         status_clear_protocol;

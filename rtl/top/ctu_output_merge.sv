@@ -41,7 +41,8 @@ module ctu_output_merge
   output logic [51:0]         push_tag,
   output logic [8*ROW_BYTES-1:0] push_data,
 
-  output logic                blocks_clear
+  output logic                blocks_clear,
+  output logic                blocks_backlog
 );
 
   // Each source counts the blocks that it has finished beyond the oldest block
@@ -51,7 +52,7 @@ module ctu_output_merge
   logic [4:0] active;
   logic [4:0] source_done;
   logic [4:0] source_open;
-  logic [2:0] blocks_pending;
+  logic [3:0] blocks_pending;
 
   assign active = {nullable_any, has_fields};
 
@@ -135,7 +136,7 @@ module ctu_output_merge
         finished[i] <= '0;
       end
     end else begin
-      blocks_pending <= blocks_pending + 3'(block_done) - 3'((forward_push && last_send) || (reverse_push && row == 7'd127));
+      blocks_pending <= blocks_pending + 4'(block_done) - 4'((forward_push && last_send) || (reverse_push && row == 7'd127));
       if (reverse_push) begin
         row <= row + 7'd1;
         row_parity <= row_parity ^ (row == 7'd127);
@@ -149,5 +150,9 @@ module ctu_output_merge
   end
 
   assign blocks_clear = blocks_pending == '0;
+
+  // Blocks without fields or nullable columns meet no other hold, so the input
+  // stops at a block boundary while six blocks wait for their output.
+  assign blocks_backlog = blocks_pending >= 4'd6;
 
 endmodule

@@ -81,7 +81,7 @@ module ctu_output_skid (
     logic         skid_clk;
     logic         output_clk;
     logic [255:0] skid_bits;
-    logic [255:0] output_bits;
+    logic [255:0] output_bits_n;
 
     ctu_clock_gate u_skid_gate (
       .clk       (clk),
@@ -101,11 +101,13 @@ module ctu_output_skid (
       skid_bits <= push_data[256*s +: 256];
     end
 
+    // The pin flops hold the data inverted, so that their inverted outputs
+    // drive the pins directly.
     always_ff @(posedge output_clk) begin
-      output_bits <= skid_valid ? skid_bits : push_data[256*s +: 256];
+      output_bits_n <= ~(skid_valid ? skid_bits : push_data[256*s +: 256]);
     end
 
-    assign out_data[256*s +: 256] = output_bits;
+    assign out_data[256*s +: 256] = ~output_bits_n;
   end
 
   // the merge pushes only into free space

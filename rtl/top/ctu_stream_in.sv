@@ -109,12 +109,19 @@ module ctu_stream_in
   assign row_is_last = row_count == 7'(ROWS - 1);
   assign row_next = row_count + 7'(forward_taken);
 
-  // reverse items, routed by position
+  // Reverse items, routed by position. Each slot counts its own items, and a slot
+  // that has all of block k takes the items of block k+1 (flagged as misaligned) until
+  // the block closes. A slot that runs two blocks ahead, or has no items at all, drops.
   logic        reverse_taken;
+  logic [3:0]  ahead;
+  logic [3:0]  ahead_held;
+  logic [3:0]  ahead_next;
+  logic [3:0]  slot_parity;
   logic [3:0]  item;
   logic [3:0]  beyond;
   logic [3:0]  item_used;
-  logic [3:0]  slot_complete;
+  logic [3:0]  slot_finish;
+  logic [3:0]  slot_fresh;
   logic [3:0]  slot_near_end;
   logic [3:0]  chunk_item;
   logic [3:0]  chunk_last;
@@ -125,6 +132,8 @@ module ctu_stream_in
   logic        empty_block;
   logic        block_closes;
   logic [10:0] slot_count_after [SLICES];
+  logic [10:0] slot_count_held [SLICES];
+  logic [10:0] slot_count_next [SLICES];
 
   assign reverse_taken = taken && mode;
   assign bitmap_position = slot_count[0] < 11'(bitmap_beats);
@@ -132,21 +141,38 @@ module ctu_stream_in
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
+      slot_parity[s] = block_parity ^ ahead[s];
       item[s] = reverse_taken && slot_valid_q[s];
       beyond[s] = slot_count[s] >= slot_total[s];
       item_used[s] = item[s] && !beyond[s];
       slot_count_after[s] = slot_count[s] + 11'(item_used[s]);
-      slot_complete[s] = slot_count_after[s] == slot_total[s];
-      slot_near_end[s] = slot_count_after[s] + 11'd1 >= slot_total[s];
+      slot_finish[s] = item_used[s] && slot_count_after[s] == slot_total[s];
+      ahead_held[s] = ahead[s] || slot_total[s] == '0 || slot_finish[s];
+      slot_count_held[s] = slot_finish[s] && !ahead[s] ? 11'd0 : slot_count_after[s];
       chunk_item[s] = item_used[s] && !(s == 0 && bitmap_position);
-      chunk_last[s] = chunk_item[s] && slot_complete[s];
+      chunk_last[s] = chunk_item[s] && slot_finish[s];
       kind_error[s] = item_used[s] && tag_q[13*s + TAG_KIND] != (s == 0 && bitmap_position);
-      parity_error[s] = item_used[s] && tag_q[13*s + TAG_PARITY] != block_parity;
+      parity_error[s] = item_used[s] && tag_q[13*s + TAG_PARITY] != slot_parity[s];
     end
   end
 
   assign bitmap_item = item_used[0] && bitmap_position;
-  assign block_closes = reverse_taken && (empty_block ? last_q : &slot_complete);
+  assign block_closes = reverse_taken && (empty_block ? last_q : &ahead_held);
+
+  // slot state after the beat, moved on by one block where it closes
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (block_closes) begin
+        ahead_next[s] = slot_count_held[s] == slot_total[s];
+        slot_count_next[s] = ahead_next[s] ? 11'd0 : slot_count_held[s];
+      end else begin
+        ahead_next[s] = ahead_held[s];
+        slot_count_next[s] = slot_count_held[s];
+      end
+      slot_fresh[s] = (!ahead_next[s] && slot_count_next[s] == '0) || slot_total[s] == '0;
+      slot_near_end[s] = ahead_next[s] || slot_count_next[s] + 11'd1 >= slot_total[s];
+    end
+  end
 
   // block counting
   logic block_ends;
@@ -160,6 +186,7 @@ module ctu_stream_in
       block_parity <= 1'b0;
       first_block <= 1'b1;
       row_count <= '0;
+      ahead <= '0;
       for (int s = 0; s < SLICES; s++) begin
         slot_count[s] <= '0;
       end
@@ -169,8 +196,9 @@ module ctu_stream_in
         first_block <= 1'b0;
       end
       row_count <= row_next;
+      ahead <= mode ? ahead_next : '0;
       for (int s = 0; s < SLICES; s++) begin
-        slot_count[s] <= block_closes ? 11'd0 : slot_count_after[s];
+        slot_count[s] <= slot_count_next[s];
       end
     end
   end
@@ -182,7 +210,7 @@ module ctu_stream_in
       protocol_error <= 1'b0;
     end else begin
       framing_error <= forward_taken && last_q != row_is_last;
-      protocol_error <= (reverse_taken && last_q != block_closes) || |(item & beyond) || |kind_error || |parity_error;
+      protocol_error <= (reverse_taken && last_q != block_closes) || |(item & beyond) || |(item_used & ahead) || |kind_error || |parity_error;
     end
   end
 
@@ -230,7 +258,7 @@ module ctu_stream_in
   assign bitmap_push = bitmap_item;
   assign bitmap_data = data_q[255:0];
   assign bitmap_tag = tag_q[10:0];
-  assign bitmap_parity = block_parity;
+  assign bitmap_parity = slot_parity[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,15 +268,20 @@ module ctu_stream_in
     end
   end
 
-  // bitmap store occupancy, set when a block's first bitmap source is taken
+  // Bitmap store occupancy. The flag is set when the block's first row or first
+  // bitmap beat is taken, ahead of its first store write, so that it is already
+  // visible when a short reverse block two later reaches its first beat.
   logic [1:0] occupied;
   logic [1:0] occupancy_set;
   logic [1:0] occupied_now;
 
   always_comb begin
     occupancy_set = '0;
-    if ((forward_taken && row_count == '0 && nullable_any) || (bitmap_item && slot_count[0] == '0)) begin
+    if (forward_taken && row_count == '0 && nullable_any) begin
       occupancy_set[block_parity] = 1'b1;
+    end
+    if (bitmap_item && slot_count[0] == '0) begin
+      occupancy_set[slot_parity[0]] = 1'b1;
     end
   end
 
@@ -262,16 +295,25 @@ module ctu_stream_in
     end
   end
 
-  // block boundaries that the next beat may cross
+  // The beat now at the pins is seen only a cycle later, so a boundary is assumed
+  // wherever that beat could complete the block.
   logic at_boundary;
   logic boundary_now;
   logic boundary_soon;
   logic last_row_possible;
+  logic store_start_now;
+  logic store_start_soon;
+  logic store_parity_now;
 
-  assign at_boundary = mode ? (slot_count_after[0] == '0 && slot_count_after[1] == '0 && slot_count_after[2] == '0 && slot_count_after[3] == '0) || block_closes : row_next == '0;
+  assign at_boundary = mode ? &slot_fresh : row_next == '0;
   assign boundary_now = at_boundary;
   assign boundary_soon = in_ready_q && (mode ? (empty_block || &slot_near_end) : row_next == 7'd127);
   assign last_row_possible = !mode && (row_next == 7'd127 || (in_ready_q && row_next == 7'd126));
+
+  // In reverse the store is claimed by slot 0, which may start a block on its own.
+  assign store_start_now = mode ? slot_count_next[0] == '0 && slot_total[0] != '0 : boundary_now;
+  assign store_start_soon = mode ? in_ready_q && !ahead_next[0] && slot_count_next[0] + 11'd1 >= slot_total[0] : boundary_soon;
+  assign store_parity_now = mode ? parity_next ^ ahead_next[0] : parity_next;
 
   // predictive release of row 127
   logic [3:0] release_q;
@@ -290,7 +332,8 @@ module ctu_stream_in
 
   assign release_ok = (first_block && !block_ends) || &(release_q & ~(release_parity_q ^ {4{!parity_next}}));
 
-  // slice credits, reserved while in_ready is high and refunded when unused
+  // Slice credits. One is reserved in every cycle that in_ready is high and given
+  // back two cycles later when the distribution register shows no beat for the slice.
   logic [CREDIT_BITS-1:0] credit [SLICES];
   logic [CREDIT_BITS-1:0] credit_next [SLICES];
   logic [3:0]             reach;
@@ -361,16 +404,16 @@ module ctu_stream_in
 
   // ready for the next beat
   logic hold_occupancy;
-  logic hold_commit;
+  logic hold_boundary;
   logic hold_release;
   logic credits_ready;
   logic ready_next;
 
-  assign hold_occupancy = nullable_any && ((boundary_now && occupied_now[parity_next]) || (boundary_soon && occupied_now[!parity_next]));
-  assign hold_commit = (stop_at_boundary || output_backlog) && (boundary_now || boundary_soon);
+  assign hold_occupancy = nullable_any && ((store_start_now && occupied_now[store_parity_now]) || (store_start_soon && occupied_now[!parity_next]));
+  assign hold_boundary = (stop_at_boundary || output_backlog) && (boundary_now || boundary_soon);
   assign hold_release = last_row_possible && !release_ok;
   assign credits_ready = &(credit_ok | ~reach) && (!bitmap_reach || bitmap_credit_next != '0);
-  assign ready_next = stream_enable && !hold_occupancy && !hold_commit && !hold_release && credits_ready;
+  assign ready_next = stream_enable && !hold_occupancy && !hold_boundary && !hold_release && credits_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
