@@ -101,3 +101,16 @@ four-state-netlist: sim-netlist-slice sim-netlist-top cell-models
 	  $(addprefix $(CURDIR)/,rtl/ctu_pkg.sv $(SCAN_MACRO_MODELS)) $(abspath $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)))
 
 four-state: four-state-rtl four-state-netlist
+
+# Workload toggle rates
+# Counts the bit changes of slice 1's read register and input register while
+# the workload's rows stream in, and fails unless the read register toggles.
+TOGGLE_WORK := $(CURDIR)/build/toggle_probe
+
+.PHONY: toggle-probe
+toggle-probe:
+	@mkdir -p $(TOGGLE_WORK)
+	$(SIM_RUN) -f tb/files.f tests/workload/toggle_probe.sv --top toggle_probe \
+	  +test=workload +period_ns=0.714 > $(TOGGLE_WORK)/sim.log 2>&1
+	@grep -E '^FIGURE|^BENCH' $(TOGGLE_WORK)/sim.log
+	@awk '/^FIGURE read_register_toggle_rate/ { found = 1; if ($$3 < 0.9) exit 1 } END { if (!found) exit 1 }' $(TOGGLE_WORK)/sim.log
