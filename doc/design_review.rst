@@ -3,7 +3,7 @@ SCUPPER-CTU design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below was shown with a concrete case worked through the plan, and the plan was fixed before the RTL was written. Findings R1 to R12 come from the first review. R13 to R18 come from a second reading of the fixed plan against the interface, and R19 and R20 from a check of the floorplan and output figures while the specification was written. The fixes stand in the SCUPPER-CTU specification and the SCUPPER-CTU interface.
 
-Runs named ``test=...`` are runs of the top-level testbench. The test plan gives the state of each run and script. A finding whose run or script is not built yet is not covered until it is.
+Runs named ``test=...`` are runs of the top-level testbench, and every one of them passes on the RTL (commit 75d415c). The SCUPPER-CTU test plan gives the state of each run and script. A finding whose run has not been made is not covered until it is.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,17 @@ Runs named ``test=...`` are runs of the top-level testbench. The test plan gives
      - high
      - The bitmap store, addressed by block parity, had no term in ``in_ready``. With one nullable column per slice and ``out_ready`` low for 200 cycles, block k+2's bitmaps overwrite block k's unread ones. Small reverse blocks fail the same way.
      - An occupancy flag for each parity holds a block's first row or first beat while that parity still has bitmaps in the store.
-     - ``test=stalls`` and ``test=reverse`` (long ``out_ready`` stalls, every bitmap checked)
+     - ``test=stall`` and ``test=reverse`` (long ``out_ready`` stalls, every bitmap checked)
    * - R3
      - medium
      - The synchronous reset clears the registered ``in_ready`` only at the next edge, so a row taken at that edge is lost, because the logic behind the port is already in reset. ``apb_pready`` does the same on ``presetn``.
      - ``in_ready``, ``out_valid`` and ``apb_pready`` are gated with the raw reset of their domain, and the constraints bound that arc.
-     - ``test=resets`` (each reset asserted a fraction of a cycle after an edge in mid-traffic)
+     - ``test=reset_core`` and ``test=reset_apb`` (each reset in mid-traffic)
    * - R4
      - medium
      - An APB reset of 3 ``pclk`` cycles while a schema write waits behind a 128-cycle commit lets the core later perform the old write and raise ``ack``, which ends the host's next access falsely. A short core reset makes the core redo a request that the APB side has already ended with an error.
      - Each side leaves reset waiting for the other side's signal to be low, the core drops a request whose ``req`` falls before it is served, and each reset's minimum length is derived in the specification.
-     - ``test=resets`` (each reset alone at its minimum length in every cycle of a crossing, then an access in the first cycle after release)
+     - ``test=reset_minimum`` (each reset alone and both together at the minimum length in every cycle of a crossing, then an access in the first cycle after release)
    * - R5
      - medium
      - "Row r is free once the previous block's last pass has read it" never holds in a slice without fields, so with 64-byte rows slices 2 and 3 hold ``in_ready`` low after two blocks.
@@ -43,7 +43,7 @@ Runs named ``test=...`` are runs of the top-level testbench. The test plan gives
      - medium
      - A release that waits for idle read engines sees them through the slice and top registers, so each block's last row waits until about cycle 135, 94.8% of one row per cycle.
      - A predictive release from each slice's count of reads left (a registered flag at eight or fewer), with the row-progress interlock kept as a guard.
-     - ``test=workload`` (``rows_per_cycle`` at least 1.0, every non-header word with L fields)
+     - ``test=workload`` (1.000 row per cycle, every non-header word with L fields)
    * - R7
      - high
      - Word 0 of slice 1 with a 1-byte and a 7-byte field. Fed back in forward completion order, the 7-byte lane's window fills while the merged write still waits for the 1-byte field's first chunk behind it in the same slot, and the design deadlocks. Column-major order fails the same way.
@@ -58,17 +58,17 @@ Runs named ``test=...`` are runs of the top-level testbench. The test plan gives
      - high
      - The slice was to be signed off on ``u_slice0``, which skips its header word and idles its read set and crossbars 32 of every 128 cycles, and the top would count every copy at that power.
      - The slice's power and IR come from ``u_slice1``.
-     - power of each copy in the top's workload run, and the slice's sign-off power and IR runs
+     - power of each copy in the top's workload run, and the slice's power and IR runs (not run yet)
    * - R10
      - medium
      - Two offset 50 um grids put VDD and VSS bumps 35.4 um apart, twice the density that one 50 um grid allows.
      - One 50 um grid, VDD and VSS in a checkerboard.
-     - the top's IR run with those bumps as sources
+     - the top's IR run with those bumps as sources (not run yet)
    * - R11
      - medium
      - Sign-off feeds a slice along its whole M6 pins while the top draws its current at its M7 landings, so the M6 drop between two landings (0.88% mid-span with one landing per 50 um) falls in neither level's figure.
      - The top's M7 strap pitch over the slices is fixed in the floorplan, and the slice's IR run is fed at the crossings.
-     - the slice's IR run with those sources, before and after each grid change
+     - the slice's IR run with those sources, before and after each grid change (not run yet)
    * - R12
      - low
      - The plan called slot 0 "exactly full with 64 nullable columns", which seemed unable to occur, because one pass per word allows at most 15L fields (45 at L = 3) and the output is then 98% full.
@@ -77,38 +77,38 @@ Runs named ``test=...`` are runs of the top-level testbench. The test plan gives
    * - R13
      - high
      - The power-virus rows alternated 0x55 and 0xAA by row, so every four-row read held 55, AA, 55, AA in the same positions. The read register and lane inputs never toggled, and the power and IR sign-off would rest on a quiet datapath.
-     - Row polarity is row[0] XOR row[2], so successive reads alternate. The toggle rates of the read registers and lane inputs are checked in the workload's activity.
-     - ``test=workload``, and a toggle-rate check of its activity (not built yet)
+     - Row polarity is row[0] XOR row[2], so successive reads alternate.
+     - ``test=workload`` with the toggle probe (1.000 at slice 1's read register and 0.750 at its input register, run record Workload toggle rates)
    * - R14
      - high
      - Reverse chunks ordered by first row only, across the slice, deadlock when a slice has fields in several words. At L = 3 with words of 3, 3 and 2-byte fields, chunks of word 1 arrive while the lanes still need word 0's, and the windows hold only two chunks each.
-     - Order by pass first (word, then each group of L entries), then by first row, ties in field-table order. L is stated in the interface and readable in ``ID``.
-     - ``test=reverse`` (3, 3 and 2 bytes in every word of slice 2)
+     - Order by pass first (word, then each group of L entries), then by first row, ties in field-table order. L is readable in ``ID``.
+     - ``test=reverse`` (3, 3 and 2 bytes in every word of one slice)
    * - R15
      - medium
      - A schema or mode commit during traffic had no defined first block, so rows already in the slices could be extracted under either schema.
-     - Input stops at the next block boundary, earlier blocks drain, the tables load and input reopens. The next row or beat taken is the first under the new schema.
+     - Input stops at the next block boundary, earlier blocks drain, the tables load and input reopens with row 0 under the new schema.
      - ``test=commit``
    * - R16
      - medium
      - The release flag did not name its block. A read of block k stalled by ``out_ready`` could leave a flag that still described block k-1, row 127 of block k+1 was then taken early, and its first chunk waited behind most of block k's read, far past 24 cycles once ``out_ready`` rose.
      - The flag carries the parity of the block that it describes.
-     - ``test=release`` (fields in slice 1 only, three in every word, ``out_ready`` stalled during a read)
+     - ``test=release`` (``out_ready`` stalled during a read, later blocks within 24 cycles)
    * - R17
      - medium
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in neither constraint mode. Both domains then run on ``scan_clk`` through separate trees, and the APB-to-core paths become timed paths with unbalanced insertion delays, so hold may fail.
      - A project timing script in capture mode at both corners, including the crossings.
-     - the capture timing script (not built yet)
+     - the capture timing script, so far on the placed top with ideal clocks only (setup met by 3.7 ns, the crossings' hold by 35.4 ps at FF, run record Top placement), to be run again after the clock tree
    * - R18
      - medium
      - Reverse mode could return stale bytes from the banks in row bytes that no field maps, and stale null flags in header bits of columns without a bitmap.
      - Unmapped bytes and header bits of non-nullable columns are zero, masked with the active schema at read-out.
-     - ``test=roundtrip`` (reverse after a change to a sparse schema), ``test=reverse``
+     - ``test=roundtrip`` (reverse after a change to a sparse schema) and ``test=reverse``
    * - R19
      - medium
      - The plan placed slices 102 um wide at a 114 um step under M7 straps every 40 um per rail. 114 is not a multiple of 40, so each copy sees its M7 landings at other points, while the one slice IR run is fed at one set of points.
-     - The slice outline is 108 um wide and the step 120 um (three rail periods), so every copy has the same landings. The top grows to 472 x 236 um.
-     - the floorplan check in CI (slice step, outline) and the slice's IR run (not built yet)
+     - The slice keeps the width derived from its area (110.70 um), and the M7 pitch follows the slice pitch instead. Each rail has a strap every 20.448 um, one sixth of the 122.688 um pitch, so every copy has the same landings.
+     - the top's grid, which takes the pitch from the placed slices, and the slice's IR run fed at those landings (not run yet)
    * - R20
      - low
      - R12's count of at most 45 bitmaps assumes that only columns with a field are nullable. The nullable mask may name all 64 columns, so slot 0 can carry 32 bitmap beats beside slice 0's 96 chunks, 128 beats a block, and the output can be 100% full.

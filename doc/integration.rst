@@ -6,7 +6,7 @@ SCUPPER-CTU is delivered as one hard block, ``scupper_ctu``, for chip integratio
 Outline and layers
 ------------------
 
-The planned outline is 472 x 236 um, with the long edges north and south. The outline is recomputed from the synthesized cell count before the first hand-off, and the LEF view gives the figure that holds. The block routes signals on M1 to M7. M8 and M9 inside the outline carry its power grid only, so you must not route signals over the block.
+The outline is 501.12 x 250.56 um, with the long edges north and south (run record Top placement). It follows from the slices' outline, which is derived from their synthesized area, so the LEF view of each hand-off gives the figure that holds. The block routes signals on M1 to M7. M8 and M9 inside the outline carry its power grid only, so you must not route signals over the block.
 
 Ports
 -----
@@ -36,11 +36,11 @@ Ports
      - west
      - southern part: ``pclk``, ``presetn``, ``apb_*``
    * - test
-     - 43
+     - 51
      - west
      - northern part: ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
 
-The 2,168 south-edge pins stand on M5 at 0.192 um, 416 um centred on the edge, in the fabric's pin order. Vectors run from bit 0 upward, west to east.
+The 2,168 south-edge pins stand on M5 at 0.192 um from x = 42.49 to 458.56 um, in the fabric's pin order. Vectors run from bit 0 upward, west to east. The 134 west-edge pins stand on M6 at 0.512 um.
 
 Clocks and resets
 -----------------
@@ -70,7 +70,7 @@ Clocks and resets
 
 Both clocks must run while either reset is held. Tie ``test_mode`` and ``scan_en`` low in functional use. The block synchronizes each reset's release itself, so you can drive both resets from any source. Note that ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. A consumer on the column stream must accept ``out_valid`` falling without a transfer at that moment. The arcs from ``rst_n`` and ``presetn`` to those outputs are asynchronous and bounded inside the block.
 
-A reset of one domain alone is allowed. A core reset loses the blocks in flight, clears the active configuration and makes APB accesses to ``COMMIT``, ``STATUS`` and ``SCHEMA`` end with ``apb_pslverr``, while the schema store keeps its contents. An APB reset clears ``CONFIG`` and leaves the core's traffic running.
+A reset of one domain alone is allowed. A core reset loses the blocks in flight, clears the active configuration and makes APB accesses to ``COMMIT``, ``STATUS`` and ``SCHEMA`` end with ``apb_pslverr``, while the schema store keeps its contents. Such accesses keep failing for about two ``pclk`` cycles after ``rst_n`` rises, so wait that long before your first access. An APB reset clears ``CONFIG`` and leaves the core's traffic running. A schema write or commit that the reset cuts off can still take effect, so read the entry or ``STATUS`` back afterwards.
 
 Bring-up
 --------
@@ -121,7 +121,7 @@ The ``clk`` pin's insertion delay to the port registers is in the Liberty view. 
 Power
 -----
 
-The block is fed through bumps on one 50 um grid over its whole outline, VDD and VSS alternating in a checkerboard, 45 bumps in the planned outline. Each bump lands on the block's M9 under a 16 um pad. The block's own M9 and M8 mesh carries the current down to M7 and the slices, so the chip needs no grid of its own over the block. The block's static IR budget (3% per rail at 1.25 times its power-virus power) counts from its bumps. Drop in the package and above the bumps is outside it.
+The block is fed through bumps on one 50 um grid over its whole outline, VDD and VSS alternating in a checkerboard, 50 bumps in all (25 VDD and 25 VSS). Each bump lands on the block's M9 under a 16 um pad. The block's own M9 and M8 mesh carries the current down to M7 and the slices, so the chip needs no grid of its own over the block. The block's static IR budget (3% per rail at 1.25 times its power-virus power) counts from its bumps. Drop in the package and above the bumps is outside it.
 
 Hand-off views
 --------------

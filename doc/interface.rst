@@ -128,7 +128,7 @@ Ports of ``scupper_ctu``
    * - ``scan_in[23:0]``
      - in
      - ``scan_clk``
-     - chain inputs; chains 0 to 15 run through the slices (slice s has chains 4s to 4s+3)
+     - chain inputs. Chains 0 to 15 run through the slices (slice s has chains 4s to 4s+3), and chains 16 to 23 hold the top's own flip-flops
    * - ``scan_out[23:0]``
      - out
      - ``scan_clk``
@@ -199,14 +199,16 @@ A reverse block is a forward block's output brought back in a fixed order. Each 
 1. Slot 0 carries the block's bitmap beats first, in ascending column order as in forward mode (ceil(n/2) beats for n nullable columns).
 2. Then each slot s carries slice s's chunks, ordered by pass first and then by the first row that each chunk covers, ties in field-table order. The passes of a slice go in word order, and within a word each pass serves the next L valid entries in slot order. Chunk i of a column of width w covers first row floor(32i/w).
 
-Slots are independent of one another within a block, but the input is block-aligned: no slot carries an item of block k+1 until every slot has carried all of block k. ``in_last`` must be high on the beat that completes the block (the beat after which every slot has all its items) and low on every other beat. A beat with ``in_valid`` high and no slot valid is taken and ignored, except for its ``in_last``.
+Slots are independent of one another within a block, but the input is block-aligned: no slot carries an item of block k+1 until every slot has carried all of block k. ``in_last`` must be high on the beat that completes the block (the beat after which every slot has all its items) and low on every other beat. A beat with ``in_valid`` high and no slot valid is taken and ignored, except for its ``in_last``. A block with no items at all (no fields and no nullable column) therefore closes on a beat with ``in_last`` high.
 
-A beat that breaks these rules sets ``STATUS.protocol_error``. Its data is still taken in arrival order: the n-th item of a slot in a block is used as the n-th expected item, whatever its tag. A slot item for a slice that has no fields is dropped. Check the flag after each block that matters.
+A beat that breaks these rules sets ``STATUS.protocol_error``. Its data is still taken in arrival order, because each slot counts its own items. The n-th item of a slot in a block is used as the n-th expected item, whatever its tag. A slot that has carried all its items of block k may run one block ahead. Its next items are used as items of block k+1 and set the flag, until every slot has finished block k. An item two blocks ahead is dropped and sets the flag, and so is a slot item for a slice that has no fields. Check the flag after each block that matters.
 
 Rows out
 ~~~~~~~~
 
 Each output beat is one row, with ``out_slot_valid`` all ones, ``out_last`` high on row 127, and ``out_tag`` of every slot as in the tag table. Row bytes that no field of the active schema covers are zero. In the header, the bit of a nullable column is its bitmap bit, and every other bit is zero.
+
+No rate is specified for reverse output. The design gives about 95% of one row per cycle while ``out_ready`` is high, as the specification explains under Throughput and latency.
 
 Registers
 ---------
@@ -224,7 +226,7 @@ Registers are 32 bits wide. An access to an address outside this table ends with
    * - 0x000
      - ``ID``
      - R
-     - bits 31 to 8: 0x5CC7A0; bits 3 to 0: L
+     - bits 31 to 8: 0x5CC7A0; bits 3 to 0: L. A write is ignored and ends without ``apb_pslverr``
    * - 0x004
      - ``CONFIG``
      - RW
@@ -300,6 +302,10 @@ Where requests meet
      - Row 127 of block k+1 is taken only once every slice reports that its read of block k has eight or fewer reads left or has ended. The report carries the parity of the block that it describes.
    * - bitmap store
      - Row 0 (forward) or the first beat (reverse) of a block waits while the bitmaps of the earlier block of the same parity are still in the store.
+   * - blocks waiting for ``out_last``
+     - Row 0 (forward) or the first beat (reverse) of a block waits while six earlier blocks have not had their ``out_last``. Steady traffic never meets this hold.
+   * - ``STATUS`` error bits
+     - When a new error arrives in the same cycle as a write of 1 to its bit, the error wins and the bit stays set.
    * - commit or mode change during traffic
      - Takes effect at the next block boundary after the earlier blocks have left, as under Commit.
    * - tags
@@ -324,7 +330,9 @@ Resets
      - ``CONFIG``, the holding register, the APB side of the handshake; an access in progress is abandoned
      - the core's active configuration and traffic; a request that the core has not yet served is dropped
 
-Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. The specification derives these figures.
+The APB side sees the core's reset through a synchronizer, so an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` that starts within about two ``pclk`` cycles after ``rst_n`` rises still ends with ``apb_pslverr``. One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. These figures include margin over what the design needs, which the specification derives.
 
 Ports of ``ctu_slice``
 ----------------------
@@ -352,13 +360,13 @@ The slice is placed four times (``u_slice0`` to ``u_slice3``). Every port is reg
      - forward: the row segment, ``in_last`` on row 127; reverse: a chunk and its tag, ``in_last`` on the slot's last chunk of the block
    * - ``in_credit``
      - out
-     - one pulse for each input entry freed
+     - one pulse for each input entry freed (12 entries)
    * - ``out_valid``, ``out_last``, ``out_data[255:0]``, ``out_tag[12:0]``
      - out
      - forward: a chunk, ``out_last`` on the slice's last chunk of a block; reverse: a row segment, ``out_last`` on row 127
    * - ``out_credit``
      - in
-     - one pulse for each receive queue entry freed at the top
+     - one pulse for each receive queue entry freed at the top (8 entries)
    * - ``cfg_mode``, ``cfg_enable``
      - in
      - mode; the slice takes input only while enabled

@@ -1,9 +1,9 @@
 SCUPPER-CTU specification
 =========================
 
-SCUPPER-CTU is the row-to-column transposer of an analytics query accelerator. It takes fixed-length rows of up to 128 bytes on a 1,024-bit valid/ready stream, one row per cycle, in blocks of exactly 128 rows. It returns dense 32-byte column chunks and 128-bit null bitmaps, tagged, on a 1,024-bit output stream. In reverse mode it turns chunks and bitmaps back into rows through the same memories. The block is built in ASAP7 and runs at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C, with hold met at FF. It holds about 255,000 cells and 35 SRAM macros as placed, and eight copies sit on the chip, two per HBM3 stack.
+SCUPPER-CTU is the row-to-column transposer of an analytics query accelerator. It takes fixed-length rows of up to 128 bytes on a 1,024-bit valid/ready stream, one row per cycle, in blocks of exactly 128 rows. It returns dense 32-byte column chunks and 128-bit null bitmaps, tagged, on a 1,024-bit output stream. In reverse mode it turns chunks and bitmaps back into rows through the same memories. The block is built in ASAP7 and runs at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C, with hold met at FF. It holds about 266,000 placed cells and 35 SRAM macros, and eight copies sit on the chip, two per HBM3 stack.
 
-Everything that you can see at the ports and registers is given in the SCUPPER-CTU interface, which wins where this page differs from it. This page explains how the design meets that interface: its units, memories, clocks, partitions, floorplan, power grid and budgets. The sizes below are planned figures. Where a figure will come from a run, the page says so, and the table of runs records the figure and the run that made it.
+Everything that you can see at the ports and registers is given in the SCUPPER-CTU interface, which wins where this page differs from it. This page explains how the design meets that interface. A figure measured on the design names the run record or commit that produced it. Figures that rest on the typical-only SRAM views are estimates.
 
 Data flow
 ---------
@@ -22,7 +22,7 @@ Every block has exactly 128 rows, so the top knows which row is a block's last b
 Reverse mode
 ~~~~~~~~~~~~
 
-The row stream carries chunks and bitmap beats in four slots, in the order that the interface fixes. Slot s feeds slice s, whose lanes scatter the chunk bytes back into merged words through the same crossbar, and whose banks hold the block until its rows are read out in order. The bitmaps go through the transposer the other way and become the header bits. The lanes of one pass write merged words in lockstep, and each lane holds at most two chunks (its 64-byte window), so the slot order is by pass first, then by the first row that a chunk covers, ties in field-table order. On read-out, row bytes and header bits that the active schema does not map are forced to zero.
+The row stream carries chunks and bitmap beats in four slots, in the order that the interface fixes. Slot s feeds slice s, whose lanes scatter the chunk bytes back into merged words through the same crossbar, and whose banks hold the block until its rows are read out in order. The bitmaps go through the transposer the other way and become the header bits. The lanes of one pass write merged words in lockstep, and each lane holds at most two chunks (its 64-byte window), so the slot order is by pass first, then by the first row that a chunk covers, ties in field-table order. The stream input counts each slot's items on its own, which lets a slot run one block ahead of the others (the interface gives the rules), and a block with no items closes on its ``in_last`` beat. On read-out, row bytes and header bits that the active schema does not map are forced to zero.
 
 Units
 ~~~~~
@@ -68,18 +68,44 @@ Units
      - slice
      - valid, byte mask and column for each word and slot, loaded from the schema store
 
-The lane count L is the sizing parameter. It is 3 and may be set from 1 to 4 after trial synthesis, to bring each slice nearest 56,000 cells. Software reads it from the ``ID`` register.
+The lane count L is the sizing parameter, and it is 3. Trial synthesis of the slice at every L from 1 to 4 gave the counts below, with the banks (run record Slice lane count). L = 3 comes nearest the planned 56,000 cells. Software reads L from the ``ID`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - L
+     - cells with banks
+     - flip-flops
+   * - 1
+     - 29,495
+     - 8,048
+   * - 2
+     - 40,209
+     - 8,882
+   * - 3
+     - 53,769
+     - 9,705
+   * - 4
+     - 67,810
+     - 10,533
 
 Throughput and latency
 ----------------------
 
 Writing a block takes 128 cycles. Reading it takes 32 cycles per pass, so at most 128 cycles while no word holds more than L fields, and the block then streams at one row per cycle. Each extra pass adds 32 cycles per block, which shows as ``in_ready`` low.
 
+Rows reach each slice through its input buffer of 12 entries, and the top holds one credit for each entry. The credit loop is 6 cycles long, so credits never hold ``in_ready`` low at one row per cycle. The testbench's workload run measures 1.000 row per cycle (commit 75d415c).
+
 A block's read starts once its last row is written and the previous block's read has ended. The top holds row 127 of block k+1 until every slice reports that its read of block k has eight or fewer reads left, or has ended. The report is a registered flag from the slice's count of reads left, and it carries the parity of the block that it describes. Eight reads cover the flag's path to ``in_ready`` (a register in the slice, one in the top and the ``in_ready`` register) and the last row's path to the banks (input register, distribution, slice input register, bank write). A release that waited for idle read engines would add about seven cycles to every block.
 
-The prediction can be wrong when ``out_ready`` stalls a read after the release. The row-progress interlock then guards the banks: a row of block k+2 is written to a set only after block k's last pass over that set has read the row, or at once where block k has no pass over it (a slice whose words carry no fields releases its set as its last row is written). No bank is read and written at one address in one cycle. The bitmap store has a similar guard, an occupancy flag for each block parity, which holds row 0 (forward) or the first beat (reverse) while the earlier block of that parity still has bitmaps in the store. Steady traffic never meets this hold, because a block's bitmaps leave within about 70 cycles of its end.
+The prediction can be wrong when ``out_ready`` stalls a read after the release. The row-progress interlock then guards the banks: a row of block k+2 is written to a set only after block k's last pass over that set has read the row, or at once where block k has no pass over it (a slice whose words carry no fields releases its set as its last row is written). No bank is read and written at one address in one cycle. The bitmap store has a similar guard, an occupancy flag for each block parity, which holds row 0 (forward) or the first beat (reverse) while the earlier block of that parity still has bitmaps in the store. The flag is set when the block's first row (forward) or first bitmap beat (reverse) is taken, ahead of the block's first store write, so that a short reverse block two blocks later already sees it at its first beat. It is cleared when the block's last bitmap has been read out (forward) or taken by the transposer (reverse). Steady traffic never meets this hold, because a block's bitmaps leave within about 70 cycles of its end.
+
+The input also stops at a block boundary while six blocks wait for their ``out_last``, which bounds the output merge's count of open blocks. This hold, too, never engages in steady traffic.
 
 The output stream carries four 256-bit slots a beat. Slices 1 to 3 can fill their slot completely (four words of 32 chunks each). Slice 0 skips its header word and sends at most 96 chunks, and bitmap beats take slot 0 ahead of it, so its read is stretched to at most 128 cycles (96 chunks and 32 bitmap beats). The nullable mask may name columns that have no field, so all 64 columns can be nullable, and slot 0 is then exactly full. At most 15 words carry fields (120 bytes of each row), and one pass per word allows 15L fields, 45 at L = 3.
+
+Reverse output runs at about 95% of one row per cycle. The header loader leaves about three bubbles every 64 rows, and bitmap beats are written into the store at one every two cycles. The interface sets no reverse rate.
 
 A block's first column chunk must leave at most 24 cycles after its row 127 is taken, while ``out_ready`` is high. The forward path is budgeted below.
 
@@ -112,7 +138,7 @@ A block's first column chunk must leave at most 24 cycles after its row 127 is t
    * - total
      - 17
 
-This leaves 7 cycles of margin. Because the release comes at eight reads left, the new read can start up to a cycle after the last row's write, and the margin absorbs that.
+This leaves 7 cycles of margin. Because the release comes at eight reads left, the new read can start up to a cycle after the last row's write, so the worst case is 18 cycles. The testbench measures 12 cycles in its workload run (3-byte fields) and at most 18 over all its runs (commit 75d415c).
 
 Memories
 --------
@@ -217,16 +243,14 @@ The core's reset is seen in the APB domain through a synchronizer that the raw `
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Clears the datapath, the slices, the null path, the error flags and the active configuration, so ``configured`` reads 0 and blocks in flight are lost. ``in_ready`` and ``out_valid`` fall at once, and ``in_ready`` stays low after the release until a commit completes. The schema store and the APB registers keep their contents. The APB side sees the core in reset at once, ends an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` with ``apb_pslverr`` and lowers its request.
+     - Clears the datapath, the slices, the null path, the error flags and the active configuration, so ``configured`` reads 0 and blocks in flight are lost. ``in_ready`` and ``out_valid`` fall at once, and ``in_ready`` stays low after the release until a commit completes. The schema store and the APB registers keep their contents. The APB side sees the core in reset at once, ends an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` with ``apb_pslverr`` and lowers its request. Its view of the core leaves reset two ``pclk`` edges after ``rst_n`` rises, so an access that starts in that time also ends with ``apb_pslverr``.
    * - ``presetn`` alone
-     - Clears ``CONFIG``, the schema holding register and the APB side of the handshake, and abandons an access in progress. ``apb_pready`` falls at once. The core keeps its active configuration and its traffic, and drops a request that it has not yet served.
+     - Clears ``CONFIG``, the schema holding register and the APB side of the handshake, and abandons an access in progress. ``apb_pready`` falls at once. The core keeps its active configuration and its traffic, and drops a request that it has not yet served. A request that the core serves before it sees ``req`` fall still takes effect.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-You must hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. Each reset must outlast the longest chain of registers that it clears in its own domain, and also the handshake with the other domain, whose side must have seen the reset and lowered its signal before the reset ends. Otherwise a side that leaves reset could read a stale level through its synchronizer, which the synchronizer's own reset value would hide.
-
-The core reset's chains are as follows.
+The interface asks you to hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. The RTL needs less, and the specified figures keep the difference as margin. A reset must outlast the longest chain of registers that it clears in its own domain. It need not outlast the handshake, because each side leaves reset waiting for the other side's signal to be low.
 
 .. list-table::
    :header-rows: 1
@@ -236,39 +260,14 @@ The core reset's chains are as follows.
      - length
    * - asynchronous assertion to the first ``clk`` edge, at which the top's registers clear
      - 1 ``clk``
-   * - registered reset into each slice (a register in the top and the slice's input register)
+   * - the slice's reset through two registers (one in the top beside the slice, one at the slice's input), so the slice clears at the third edge
      - 2 ``clk``
-   * - slice port registers and the top's receive registers, which still carry values from before the slice cleared
-     - 2 ``clk``
-   * - the top's credit counters and queues, which take the last of those values and must clear it
-     - 1 ``clk``
-   * - total in the core domain
-     - 6 ``clk``
-   * - APB side: first ``pclk`` edge, at which it ends its access and lowers ``req``
-     - 1 ``pclk``
-   * - the low ``req`` through the core's two-flop synchronizer, with one edge for a metastable sample
+   * - total
      - 3 ``clk``
 
-The specified 8 ``clk`` cycles leave two cycles in hand on the core chain. At 1.4 GHz and 100 MHz the handshake chain is about 12 ns, which 3 ``pclk`` cycles (30 ns) cover. The APB side also sees ``ack`` fall, through its own synchronizer, before its view of the core leaves reset, because that view is released two ``pclk`` edges after ``rst_n`` rises.
+The specified 8 ``clk`` cycles leave 5 in hand. The APB side needs no ``pclk`` edge within the core reset, because ``rst_n`` clears its view of the core at once and that view stays in reset for two ``pclk`` edges after ``rst_n`` rises.
 
-The APB reset's chains are as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 76 24
-
-   * - chain of ``presetn``
-     - length
-   * - asynchronous assertion to the first ``pclk`` edge, at which the APB registers clear and ``req`` falls
-     - 1 ``pclk``
-   * - the low ``req`` through the core's synchronizer, with one edge for a metastable sample
-     - 3 ``clk``
-   * - the core drops an unserved request or lowers ``ack``
-     - 1 ``clk``
-   * - the low ``ack`` through the APB side's two-flop synchronizer
-     - 2 ``pclk``
-
-The chain is 3 ``pclk`` cycles and 4 ``clk`` cycles long. The APB side's own release takes a further two ``pclk`` edges after ``presetn`` rises, so 3 ``pclk`` cycles cover the chain with more than one ``pclk`` cycle in hand at the nominal clocks. The 8 ``clk`` cycles matter only where ``clk`` runs slower than specified, and they cover the core's part of the chain twice.
+The APB reset's chain is a single edge. The APB registers clear and ``req`` falls at the first ``pclk`` edge after ``presetn`` is asserted, so the design needs 1 ``pclk`` cycle. The specified 3 ``pclk`` cycles leave 2 in hand, and the 8 ``clk`` cycles are margin. The low ``req`` reaches the core through its two-flop synchronizer, with one edge for a metastable sample, 3 ``clk`` cycles after it falls. A request that the core serves within those cycles still takes effect although the APB access was abandoned. This race remains, and the interface states it. The APB side leaves reset waiting for ``ack`` to be low, so the late ``ack`` cannot end a new access.
 
 Levels and partitions
 ---------------------
@@ -280,22 +279,24 @@ Levels and partitions
    * - level
      - module
      - instances
-     - cells (planned)
-     - sign-off configuration
+     - cells at synthesis
+     - cells placed
    * - slice
      - ``ctu_slice``
      - ``u_slice0`` to ``u_slice3`` in the top
-     - 56,000 each
-     - ``ctu_slice``
+     - 45,914 without the banks
+     - 52,075
    * - top
      - ``scupper_ctu``
      - one
-     - 30,000 own logic
-     - ``scupper_ctu``
+     - 49,936 own logic
+     - 57,974 own logic
+
+The slice figures come from the run record Slice lane count (commit 508d008), where synthesis gave 9,809 flip-flops, 217 clock gates and 6.4% SLVT cells. The top's come from its placement with eight top chains (commit fc0aabc), with 19,304 flip-flops at synthesis. The plan allowed 56,000 cells for each slice and 30,000 for the top's own logic. The top is far above that figure with every function in, because of two units. The transposer holds 4,096 flip-flops with a write mux for each bit and two sets of 64 read muxes of 64 to 1, about 17,000 cells. The four receive queues hold 8 entries each in 8,640 clock-gated flip-flops, about 13,600 cells. The whole block is then about 4 x 52,075 + 57,974 = 266,000 placed cells, against the plan's 255,000.
 
 The slice is hardened once and placed four times, with no parameter override. It is tested where it stands, by the top's testbench. Its power and IR are taken from ``u_slice1``, because slice 0 skips its header word and idles a quarter of its read cycles, so it would understate the busiest copy.
 
-Every port of the slice is registered on both sides, so no combinational path crosses the boundary. Flow control between the slices and the top uses credits. Because the hierarchy is signed off level by level, a project script times it flat (see Test).
+Every port of the slice is registered on both sides, so no combinational path crosses the boundary. Flow control between the slices and the top uses credits. Because the hierarchy is signed off level by level, a project script times it flat (see the SCUPPER-CTU test plan).
 
 Floorplan
 ---------
@@ -303,7 +304,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice's outline is set by 56% utilization at the start of placement, counting standard cells, taps and macros over the core area.
+The slice's outline is derived from its synthesized area at 56% utilization at the start of placement (commit 508d008). The count includes the area that the scan flops add when they replace the plain ones after the floorplan, and the taps.
 
 .. list-table::
    :header-rows: 1
@@ -311,27 +312,31 @@ The slice's outline is set by 56% utilization at the start of placement, countin
 
    * - item
      - area (um²)
-   * - standard cells, 56,000 at about 0.125 um² (planned)
-     - 7,000
-   * - tap and end-cap cells, about 5,500 at 0.0146 um² (estimate)
-     - 80
+   * - standard cells from synthesis
+     - 7,377.0
+   * - scan flops, 9,809 swapped in, added area
+     - 715.1
+   * - port buffers, 582
+     - 42.4
    * - eight banks, 8.36 x 33.6 um each
-     - 2,247
+     - 2,247.2
+   * - tap and end-cap cells
+     - 100.8
    * - total
-     - 9,327
+     - 10,482.4
    * - core at 56%
-     - 16,655
+     - 18,718.6
 
-The core is 106 x 157 um (16,642 um²) and the outline 108 x 159 um, with 1 um around the core for the pins. The 108 um width is chosen so that the slice step in the top is 120 um (see Top). The height takes a bank stack (4 x 33.6 = 134.4 um) with 22.6 um to spare for the pin registers along the south edge. The cell count is the planned figure and will be replaced by the synthesized count, which resizes the core at the same utilization.
+At the plan's shape of 102:162 and snapped to sites and rows, the core is 108.540 x 172.530 um. A 1.08 um margin for the pins makes the outline 110.700 x 174.690 um. Utilization at the start of placement is 55.7% (run record Slice placement).
 
-The eight banks stand in two stacks of four. Set A is against the west edge, mirrored so that its pins face east. Set B faces it across a channel of about 20 um that holds the write skew, the read unskew and the read register, which keeps the bank read path short. The lanes and the output queue fill the east part, and the port registers sit along the south edge. Macros use R0 and MY only.
+The eight banks stand in two stacks of four. Set A is against the west edge, mirrored (MY) so that its pins face east. Set B (R0) faces it across a 20.04 um channel that holds the write skew, the read unskew and the read register, which keeps the bank read path short. Both stacks are centred vertically, with 16.6 um of rows below them and 17.05 um above. With the stacks against the north edge, the paths from the input buffer by the south pins to the far banks missed setup by 53.9 ps after placement, and centring took that to 27.0 ps (run record Slice placement). The lanes and the output queue fill the east part, and the port registers sit along the south edge. Macros use R0 and MY only.
 
-The slice has 582 pins, all on its south edge, facing the band. They stand on M5 at 0.144 um (every third track), which takes about 84 um of the 108 um edge.
+The slice has 582 signal pins, all on its south edge, facing the band. They stand on M5 tracks across the whole edge, about 0.175 um apart, in groups from west to east: scan inputs, input segment, credits, clock and reset, configuration, status, output segment and scan outputs.
 
 Top
 ~~~
 
-The top is a 2:1 rectangle. The four slices stand in one row along the north part, ``u_slice0`` at the west, with 12 um channels between them. A band along the south edge holds the top's own logic and the wires between the stream pins and the slices.
+The top is a 2:1 rectangle of 501.12 x 250.56 um, with its core inset by 1.08 um. The four slices stand in one row along the north edge of the core, ``u_slice0`` at the west. A band along the south edge holds the top's own logic and the wires between the stream pins and the slices.
 
 .. list-table::
    :header-rows: 1
@@ -339,27 +344,33 @@ The top is a 2:1 rectangle. The four slices stand in one row along the north par
 
    * - item
      - um
-   * - four slices and three 12 um channels (4 x 108 + 3 x 12)
-     - 468
-   * - margin at the west and east ends
-     - 2 + 2
-   * - width
-     - 472
-   * - height at 2:1
-     - 236
-   * - slice outline and 2 um north margin
-     - 161
-   * - south band
-     - 75
+   * - slice width
+     - 110.700
+   * - slice pitch, the widest under 110.700 + 12 on the 0.144 um grid of the M3 and M5 tracks
+     - 122.688
+   * - channel between slices
+     - 11.988
+   * - slice row, 4 x 110.700 + 3 x 11.988
+     - 478.764
+   * - band needed for the crossing wires
+     - 70.2
+   * - band as built
+     - 73.6
+   * - height, slice, band and core insets, snapped up to the row and track grid
+     - 250.56
+   * - width at 2:1
+     - 501.12
 
-The band holds about 5,000 um² of cells and macros (30,000 cells at 0.125 um², the two bitmap macros and the schema store), which is under a fifth of its area. It is sized for wires. Slices 0 and 1 send their chunks to the output pins in the east half, and slices 2 and 3 take their segments from the input pins in the west half, so about 1,090 wires run along the band. The band gives about 1,560 tracks on M4 and 1,170 on M6, so that traffic takes about 40% of them. A one-cycle hop covers at most about 250 um. The longest route is segment 3, whose pins lie at about x = 175 to 224 um while slice 3's pins lie at about x = 375 to 460 um, so it has its own distribution register between the two.
+The channel is the widest under 12 um that keeps every slice's pins on the top's tracks. The height is set by the slice and the band, not by the slice row, which leaves about 11 um beside the row at each end.
 
-In the band, the input registers stand over the ``in_*`` pins in the west half, and the output merge and skid over the ``out_*`` pins in the east half. The transposer sits near ``in_data[63:0]``, the bitmap store between it and slot 0's output pins, and the schema store, APB and test control at the west end.
+The band is sized for wires, not for its cells. Slices 0 and 1 send their chunks to the output pins in the east half, and slices 2 and 3 take their segments from the input pins in the west half, so 1,024 wires cross between the halves along the band. M4 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um of band height, and at 40% of them the 1,024 wires need 70.2 um. A first band of 65 um overflowed at global routing (run record Top placement). The band holds the top's own cells (11,210 um² placed, commit fc0aabc), the two bitmap macros and the schema store, which fill about a third of it.
+
+In the band, the input registers stand over the ``in_*`` pins in the west half, and the output merge and skid over the ``out_*`` pins in the east half. Each segment's distribution register stands under its slice's pin edge. The longest hop is segment 3's, whose row pins lie at about x = 190 to 239 um while slice 3 takes it at about x = 382 to 429 um. The schema store stands against the west edge of the core. The bitmap store's two macros face each other west of slice 0's output corridor, because in that corridor they left 153 gcell edges short of tracks. Their path to the transposer is long as a result, about 250 um. The transposer is left to the placer, because a fence over ``in_data[63:0]`` raised the global routing overflow from about 12,000 to 287,000 tracks. A soft blockage at x = 230 to 270 um keeps the junction of the two streams clear of cells, so that its horizontal tracks stay for the crossing wires (run record Top placement).
 
 Pins
 ~~~~
 
-Both streams sit on the south edge in the fabric's pin order: the row stream (``in_data[0]`` first, at the west), then ``clk`` and ``rst_n``, then the column stream, 2,168 pins in all. They stand on M5 at 0.192 um (every fourth track), which takes 416 um of the 472 um edge, centred, with 28 um free at each end. Segment s's row bytes then lie at about x = 28 + 49s um, so each slice's segment enters the band west of or below its slice. APB and test pins are on the west edge, APB to the south and test to the north.
+Both streams sit on the south edge in the fabric's pin order: the row stream (``in_data[0]`` first, at the west), then ``clk`` and ``rst_n``, then the column stream, 2,168 pins in all. They stand on M5 at 0.192 um (every fourth track) from x = 42.49 to 458.56 um, centred on the edge. Segment s's row bytes then lie at about x = 42.5 + 49.2s to 91.5 + 49.2s um, so each slice's segment enters the band west of or below its slice. The 134 APB and test pins stand on the west edge on M6 at 0.512 um, along the band, APB to the south and test to the north.
 
 Layers
 ~~~~~~
@@ -384,28 +395,32 @@ Static IR drop must be 3% or less per rail at 1.25 times the power-virus power. 
 Bumps and top grid
 ~~~~~~~~~~~~~~~~~~
 
-VDD and VSS bumps share one 50 um grid over the whole top and alternate in a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal. On 472 x 236 um the grid has 9 columns and 5 rows (36 um and 18 um from the edges), 45 bumps in all: 23 of one rail and 22 of the other. Each bump lands on the M9 straps under a 16 um pad. M9 and M8 form a dense mesh, tied to M7 straps over the slices and over the band.
+VDD and VSS bumps share one 50 um grid over the whole top and alternate in a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal. On 501.12 x 250.56 um the grid has 10 columns and 5 rows, centred, 50 bumps in all: 25 VDD and 25 VSS. Each bump lands on the M9 straps under a 16 um pad. M9 and M8 form a dense mesh, tied to M7 straps over the slices and over the band.
 
-Over the slices, the M7 straps alternate VDD and VSS at 20 um, so each rail has a strap every 40 um, as a starting figure. This pitch follows from the slice's share. With a landing every 50 um, the design review estimated the drop along the slice's M6 straps between two landings alone at 0.88% (finding R11), over the slice's whole 0.8%. Drop along a uniformly loaded strap fed at both ends grows with the square of the span, so 40 um gives about 0.56%, which leaves about 0.24% for the vias and the M1 and M2 rails. These are estimates, resting on the typical-only SRAM power. The slice step of 120 um is three rail periods, so one uniform M7 pattern lands at the same points on every slice.
+Over the slices, the M7 straps are 0.544 um wide and alternate VDD and VSS 10.224 um apart, so each rail has a strap every 20.448 um. That is one sixth of the slice pitch, so every slice copy sees its landings at the same points: VDD at x = 14.454 + 20.448k um and VSS at x = 4.230 + 20.448k um from the slice's origin. The pitch is taken from the placed slices, and it moves with the slice pitch.
+
+The pitch also keeps the slice's share. With a landing every 50 um, the design review estimated the drop along the slice's M6 straps between two landings at 0.88% (finding R11), over the slice's whole 0.8%. Drop along a uniformly loaded strap fed at both ends grows with the square of the span, so 20.448 um gives about 0.88% x (20.448 / 50)² = 0.15%. That leaves about 0.65% for the vias, the M5 straps and the M1 and M2 rails. These are estimates, resting on the typical-only SRAM power.
 
 Slice grid
 ~~~~~~~~~~
 
-The slice has M1 and M2 rails, with M5 and M6 straps above them, and its supply pins are its M6 straps. The slice's own IR run is fed at exactly the points where the top's M7 straps cross its M6 straps, so the drop along M6 between two landings is counted in the slice's share. Any change to the top's M7 pitch must be made in both places.
+The slice has M1 and M2 rails, with M5 and M6 straps above them, and its supply pins are its M6 straps. The slice's own IR run is fed at the points where the top's M7 straps cross its M6 straps, at the offsets above, so the drop along M6 between two landings is counted in the slice's share. A change to the slice's width moves the slice pitch and the M7 pitch, and the slice's feed points must then follow.
 
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~
 
 The testbench's workload run draws the most power, in under 50,000 cycles: rows of alternating bits at one row per cycle, every lane busy and both bank sets of every slice busy each cycle. Every non-header word holds L fields that cover all its bytes. Every byte of row r is 0x55 when r[0] XOR r[2] is 0 and 0xAA when it is 1. A plain alternation by row would put 0x55, 0xAA, 0x55, 0xAA in the same positions of every four-row read, and the read register and lane inputs would never toggle. Slice 0's read set idles during its skipped header word, the one exception.
 
+A probe of the workload measures 1.000 bit changes per bit and cycle at slice 1's read register and 0.750 at its input register (run record Workload toggle rates). No polarity rule can make both sides switch on every cycle, because a write side that flips on every row fixes each read position's polarity.
+
 The expected hot spots are the lane crossbars beside the active banks. They are cleared by added straps and vias and by spreading clock buffers, never by lowering the workload's activity. The worst-drop instances are reported before and after each fix, and setup and hold must stay closed in both modes afterward.
 
 Test
 ----
 
-The design has full scan with clock gating. Each slice has four chains, stitched by location in its own flow. The top adds four chains for its own flops and connects the slices' chains to its ports, 20 chains in all, each within 10% of one length. Reset synchronizer flops, which need an asynchronous clear, stay out of the chains. In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly.
+The design has full scan with clock gating. Each slice has four chains of 2,452 or 2,453 flops, stitched by location in its own flow. The top's own 19,297 flops form eight chains of 2,412 or 2,413, and the top connects the slices' chains to its ports, 24 chains in all (``scan_in[23:0]`` and ``scan_out[23:0]``). Chains 0 to 15 run through the slices and chains 16 to 23 hold the top's own flops. The chains must be within 10% of one length, and all 24 are within 2% (run records Slice placement and Top placement). Reset synchronizer flops, which need an asynchronous clear, stay out of the chains. In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly.
 
-Shift is a constraint mode. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not, and in capture both domains run on ``scan_clk`` through separate trees. A capture path between the APB and core domains, which the func mode treats as a bounded crossing, is then a timed path between two trees of unequal insertion delay, and hold is at risk. A project timing script checks capture at both corners, including the crossings. That script is not built yet.
+Shift is a constraint mode. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not, and in capture both domains run on ``scan_clk`` through separate trees. A capture path between the APB and core domains, which the func mode treats as a bounded crossing, is then a timed path between two trees of unequal insertion delay, and hold is at risk. A project timing script checks capture at both corners, including the crossings. On the placed top with ideal clocks, setup is met with 3.7 ns to spare and the crossings' hold by 35.4 ps at FF (run record Top placement). The two domains' trees must match within that margin, so the script must be run again after the clock tree.
 
 Budgets
 -------
@@ -436,11 +451,13 @@ Budgets
      - slice 0.8%, top 1.6%
    * - Vt
      - LVT for flops and the clock tree, SLVT at most 25% of cells
-   * - cells
-     - slice 56,000, top 30,000, about 255,000 in all
+   * - cells placed
+     - slice 52,075, top's own logic 57,974, about 266,000 in all
 
 The bank read path starts from the 714 ps period. Take away 20 ps of uncertainty and 240 ps of derated clock to read data, and 454 ps remain. The 5% late derate on the rest takes about 22 ps, which leaves about 430 ps.
 
 The row stream's inputs arrive 320 ps after the clock, so 714 - 320 - 20 = 374 ps remain from the pin to the first register. The input registers stand over their pins, within the band's depth. The column stream's outputs must be valid 285 ps before the next edge, so 714 - 285 - 20 = 409 ps remain from the clock to the pin. The output skid stands over the ``out_*`` pins.
+
+``out_ready`` is the one stream input that does not end at a plain pin register, because a pin register on it cannot end a beat at the right edge under valid/ready. It goes from its pin to the enables of the output register's clock gates and to two control flops, within the same 374 ps. The two-entry skid remains, so the merge sees only registered state.
 
 Every slice port is registered on both sides, so each path across the boundary runs from a register in one level to a register in the other, and its 694 ps (period less uncertainty) are shared between them. Inside the slice a port register stands next to its pin, so it needs only clock to output or setup and a short wire. Outside, the top's wire to the far register can run most of a 250 um hop. The outside therefore takes 400 ps for inputs and for outputs, and the inside keeps 294 ps. Both count from the mean clock arrival at the registers, and the flat timing script checks that the two levels' shares add up.

@@ -3,99 +3,110 @@ SCUPPER-CTU test plan
 
 The design is verified by one self-checking testbench at the top level, by the sign-off command's checks at both levels, and by a few project scripts for what sign-off does not judge. The testbench is written from the SCUPPER-CTU interface. Its expected beats, rows, flags and register values come from the reference model, through case files that a generator script writes into the test cases folder, so the bench itself holds no model. The slice is tested where it stands, in all four copies, and its power is taken from ``u_slice1``.
 
-The case files exist, and none of the runs or scripts below is built yet. The state column gives each one's state in this version of the plan, and the table of runs records each first pass.
+The state column below gives each run or script as it stands at the commits named. A figure in it names the run record or commit that produced it.
 
 Testbench runs
 --------------
 
-Each run plays one case file, checks every output beat against it and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run with traffic prints ``FIGURE first_chunk_latency`` as its worst block, in core cycles. The workload run also prints ``FIGURE rows_per_cycle`` over its whole blocks after the first. All runs together must stay under 40 seconds, because the netlist simulations and mutants repeat them.
+Each run plays its cases, checks every output beat against the model and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run with forward traffic prints ``FIGURE first_chunk_latency`` as its worst block, in core cycles. The workload run also prints ``FIGURE rows_per_cycle`` over its whole blocks after the first. All runs together must stay under 40 seconds, because the netlist simulations and mutants repeat them. The testbench's own notes give each run's cases in full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 49 18 18
+   :widths: 15 47 14 24
 
    * - run
      - what it drives and checks
      - findings
      - state
-   * - ``test=workload``
-     - The power-virus workload: L fields in every non-header word, every column with a field nullable, rows 0x55 or 0xAA by r[0] XOR r[2], one row per cycle with ``out_ready`` high, under 50,000 cycles. Checks every item and measures throughput. Gives the activity for power and IR.
+   * - ``workload``
+     - The power-virus workload, 48 blocks at one row per cycle with every lane of every non-header word busy, every column with a field nullable and ``out_ready`` high. Checks every item and measures throughput. Gives the activity for power and IR.
      - R6, R9, R13
-     - not built
-   * - ``test=forward``
-     - Assorted schemas: widths 1 to 8 with scattered masks and spare slots, a word with more fields than lanes, 64-byte and 32-byte rows, no fields at all, and a bitmap-heavy schema. Checks every chunk, bitmap beat, tag and ``out_last``.
+     - passes, 1.000 row per cycle, latency 12 (commit 75d415c)
+   * - ``forward``
+     - Six schemas: widths 1 to 8 with scattered masks and spare slots, a word with more fields than lanes, 64-byte and 32-byte rows, no fields at all, and many bitmaps. Checks every chunk, bitmap beat, tag and ``out_last``, and the steady block period.
      - R5
-     - not built
-   * - ``test=stalls``
-     - The forward cases with random ``in_valid`` gaps and ``out_ready`` stalls, including stalls of 200 cycles and more. Checks every bitmap and the row-progress interlock.
+     - passes (commit 75d415c)
+   * - ``stall``
+     - Random ``in_valid`` gaps and ``out_ready`` stalls, then ``out_ready`` low for 700 cycles with the bitmap store full. Checks every bitmap and the row-progress interlock.
      - R2
-     - not built
-   * - ``test=reverse``
-     - Reverse blocks in the interface's order: mixed widths in one word, unequal slot loads, 3, 3 and 2-byte fields in every word of one slice, an empty schema and a bitmap-heavy one. Checks every row, with unmapped bytes zero.
+     - passes (commit 75d415c)
+   * - ``reverse``
+     - Reverse blocks in the interface's order: mixed widths in one word, unequal slot loads, 3, 3 and 2-byte fields in every word of one slice, an empty schema and a 900-cycle ``out_ready`` stall with many bitmaps. Checks every row, with unmapped bytes and header bits zero.
      - R2, R7, R8, R14, R18
-     - not built
-   * - ``test=roundtrip``
-     - Forward blocks of a schema that covers every byte with every column nullable, fed back in reverse, then reverse blocks after a change to a sparse schema.
+     - passes (commit 75d415c)
+   * - ``roundtrip``
+     - Forward blocks of a schema that covers every byte with every column nullable, captured and fed back in reverse, then reverse blocks after a change to a sparse schema.
      - R18, R20
-     - not built
-   * - ``test=errors``
-     - ``in_last`` on wrong rows in forward mode, and in reverse mode swapped chunks, ``in_last`` early or missing, and misaligned blocks. Checks each error flag, its clearing by a write of 1, the 128-row block length and the rows after an error.
+     - passes (commit 75d415c)
+   * - ``errors``
+     - ``in_last`` on wrong rows in forward mode, and in reverse mode swapped chunks, ``in_last`` early or missing, and a misaligned block. Checks each error flag, its clearing by a write of 1, the 128-row block length and the rows after an error.
      - R1, R8
-     - not built
-   * - ``test=commit``
-     - Commits and a mode change while rows are streaming. Checks that input stops at the block boundary, earlier blocks leave under the old schema and the next row is row 0 under the new one.
+     - passes (commit 75d415c)
+   * - ``apb``
+     - The register map, schema entries in both halves, ``in_ready`` low before the first commit, a commit ignored while one is busy, and schema accesses during a load.
+     -
+     - passes (commit 75d415c)
+   * - ``commit``
+     - A commit and a forward-to-reverse mode change while rows arrive every cycle, then back to forward mode. Checks that input stops at the block boundary and the next row is row 0 under the new schema.
      - R15
-     - not built
-   * - ``test=release``
-     - Fields in slice 1 only, three in every word, with ``out_ready`` stalled during a read. Checks the release parity through the first-chunk latency.
+     - passes (commit 75d415c)
+   * - ``release``
+     - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks.
      - R16
-     - not built
-   * - ``test=apb``
-     - Every register and undefined address, reads and writes, ``apb_pslverr`` cases, schema entries in both halves and both banks, reserved bits, and a lower-half write left without its upper half.
-     - 
-     - not built
-   * - ``test=resets``
-     - Each reset alone in mid-traffic and both together, at the minimum length, from a random start state, asserted in every cycle of a crossing transfer and a fraction of a cycle after an edge. Checks that no port transfers while its logic is in reset, and makes an access in the first cycle after each reset ends.
-     - R3, R4
-     - not built
+     - passes, latency 18, the worst of all runs (commit 75d415c)
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release.
+     - R3
+     - passes (commit 75d415c)
+   * - ``reset_apb``
+     - ``presetn`` during a ``STATUS`` read in mid-traffic. Checks that ``CONFIG`` and the holding register clear and the core is untouched.
+     - R3
+     - passes (commit 75d415c)
+   * - ``reset_minimum``
+     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release.
+     - R4
+     - passes (commit 75d415c)
 
-Sign-off runs the same set on the RTL, on the synthesized netlist and on the final netlist, from random start states, and draws mutants from it. Coverage is counted over all runs.
+These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist, from random start states, draws mutants from them and counts coverage over all of them. None of those has given a result yet.
 
 Layout and IR findings
 ----------------------
 
-R9, R10 and R11 are covered by sign-off runs, not by the testbench. The slice's power and IR run takes ``u_slice1``'s activity from the workload and is fed at the crossings of the top's M7 straps. The top's IR run is fed from the checkerboard bumps. Each IR fix is recorded with the worst-drop instances before and after it. R19 is held by the floorplan check below and by the slice's IR run. None of these runs has been made yet.
+R9, R10, R11 and R19 are covered by sign-off runs, not by the testbench. The slice's power and IR run takes ``u_slice1``'s activity from the workload and is fed where the top's M7 straps cross the slice's M6 straps. The top's IR run is fed from the checkerboard bumps. Each IR fix is recorded with the worst-drop instances before and after it. No power or IR run has given a result yet at either level.
 
 Project checks
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 60 18
+   :widths: 20 52 28
 
    * - check
      - what it does
      - state
    * - scan shift simulation
-     - Runs the final netlist of each level in shift mode with the kit's cell models, shifts a known pattern through every chain and checks that each chain returns it after exactly its length.
-     - not built
+     - Runs the placed netlist of each level in shift mode with the kit's cell models, shifts a known pattern through every chain and checks that each chain returns it after exactly its length.
+     - passes on the slice's four chains. Not yet run on the top with eight top chains
    * - four-state simulation
      - A short simulation of the top from unknown state, in the simulator's four-state mode. After reset, no control output (``in_ready``, ``out_valid``, ``out_last``, ``out_slot_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be unknown.
-     - not built
+     - passes on the top's RTL. The placed-netlist run has not passed yet
+   * - equivalence
+     - Proves each level's placed netlist equal to its RTL, outside scan and test mode.
+     - passes at both levels
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
      - not built
    * - capture timing
      - Times capture mode (``test_mode`` = 1, ``scan_en`` = 0) at both corners, including the paths between the APB and core domains.
-     - not built (R17)
+     - built. On the placed top with ideal clocks, setup is met by 3.7 ns and the crossings' hold by 35.4 ps at FF (run record Top placement). Must be run again after the clock tree (R17)
    * - floorplan and scan check
-     - Runs in CI on the placed design and the flow's settings: utilization, outline ratio, slice step and channels, keep-outs, pin sides and order, macro orientation, chain count and balance, routing layers.
-     - not built
+     - Runs on the placed design and the flow's settings: utilization, keep-outs, row pieces, pin sides, macro orientation, chain count and balance, chain ends and routing layers.
+     - built for the slice, where it passes (55.7% utilization, chains 0.0% apart). Not yet run on the top
    * - Vt mix
      - Counts SLVT cells against the specification's 25% at each level.
-     - not built
+     - not built. Synthesis reports the share (6.4% in the slice, commit 508d008)
    * - toggle rates
-     - Reads the workload's activity and checks that the bank read registers and lane inputs toggle.
-     - not built (R13)
+     - A probe of the workload on slice 1's read register and input register. Fails when the read register's rate falls under 0.9.
+     - built. 1.000 and 0.750 changes per bit and cycle (run record Workload toggle rates, R13)
 
-CI runs the sign-off command's lock, design and bench checks, the flow at full size through detailed routing at every level, an equivalence check of the last netlist against the RTL, the early sign-off checks and the floorplan and scan check.
+CI runs the sign-off command's lock, design and bench checks at both levels, the flow of both levels through placement with the early sign-off checks, the placed slack against the pending list, and the equivalence check of each level's placed netlist against its RTL.
