@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (setup) and the fast corner (hold), with 5% OCV and 20 ps of setup uncertainty. Placed figures use placement parasitics and ideal clocks. The banks and stores have typical-only views with a 10% derate, so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 10 10 9 8 16
+
+   * - run
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - slice, stacks flush north
+     - 508d008
+     - placement
+     - -53.9
+     - -7,675
+     - not read
+     - not run
+     - not run
+     - not read
+   * - slice, stacks centred
+     - 508d008
+     - placement
+     - -27.0
+     - -242
+     - -0.6
+     - not run
+     - not run
+     - 8,234
+   * - top, 4 top chains
+     - 42e16fc
+     - placement
+     - +37.5
+     - 0
+     - -13.4
+     - 7,656 tracks (trial global route)
+     - not run
+     - 11,047
+   * - top, 8 top chains
+     - fc0aabc
+     - placement
+     - +41.9
+     - 0
+     - -13.6
+     - not run
+     - not run
+     - 11,210
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   slice_lanes
+   slice_placement
+   top_placement
+   workload_toggles
