@@ -3,7 +3,7 @@ module ctu_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int CASE_DEPTH = 8192;
+  localparam int CASE_DEPTH = 16384;
   localparam int ROWS = 128;
   localparam int LANES = 3;
   localparam int LATENCY_LIMIT = 24;
@@ -66,8 +66,8 @@ module ctu_tb;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
 
   scupper_ctu dut (
     .clk(clk),
@@ -219,11 +219,31 @@ module ctu_tb;
     end
   end
 
+  // toggle pclk, or scan_clk in its place in test mode
   initial begin
     forever begin
-      #5000 pclk = ~pclk;
+      #5000;
+      if (test_mode) scan_clk = ~scan_clk;
+      else pclk = ~pclk;
     end
   end
+
+  // In func mode scan_clk can run high across every low phase of pclk, so that any
+  // path from scan_clk into the APB clock would hold that clock high.
+  bit scan_clock_func = 1'b0;
+
+  initial begin : scan_clock_in_func
+    forever begin
+      @(posedge pclk);
+      if (scan_clock_func && !test_mode) begin
+        #1000 scan_clk = 1'b0;
+        #3000 scan_clk = scan_clock_func;
+      end
+    end
+  end
+
+  // run the APB tasks on the clock that the APB side sees
+  wire apb_clock = test_mode ? scan_clk : pclk;
 
   // --------------------------------------------------------------------------------------------
   // row stream source
@@ -858,7 +878,7 @@ module ctu_tb;
   // end the bus cycle after a transfer unless the next one starts at the same edge
   initial begin : apb_idle
     forever begin
-      @(posedge pclk);
+      @(posedge apb_clock);
       #2500;
       if (apb_release) begin
         apb_psel = 1'b0;
@@ -870,7 +890,7 @@ module ctu_tb;
 
   initial begin : apb_monitor
     forever begin
-      @(posedge pclk);
+      @(posedge apb_clock);
       #7500;
       if (presetn === 1'b0 && apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
       if (checks_on && presetn === 1'b1 && apb_psel && apb_penable && $isunknown(apb_pready)) fail("apb_pready unknown");
@@ -885,7 +905,7 @@ module ctu_tb;
     rdata = '0;
     error = 1'b0;
     done = 1'b0;
-    @(posedge pclk);
+    @(posedge apb_clock);
     apb_release = 1'b0;
     #2500;
     apb_psel = 1'b1;
@@ -894,7 +914,7 @@ module ctu_tb;
     apb_paddr = address;
     apb_pwdata = write ? wdata : 32'h0;
     apb_last_cycles = 1;
-    @(posedge pclk);
+    @(posedge apb_clock);
     #2500;
     apb_penable = 1'b1;
     waits = 0;
@@ -915,7 +935,7 @@ module ctu_tb;
       end
       waits++;
       if (waits > apb_wait_limit) abort($sformatf("APB access to %h never ended", address));
-      @(posedge pclk);
+      @(posedge apb_clock);
       #2500;
     end
     apb_last_cycles = waits + 2;
@@ -1308,6 +1328,8 @@ module ctu_tb;
   endtask
 
   task automatic test_roundtrip();
+    int blocks [$];
+
     load_case("roundtrip");
     start_up();
     load_schema(0, 0);
@@ -1332,6 +1354,22 @@ module ctu_tb;
     enqueue(1'b1, 111);
     drain("reverse after schema change");
     expect_status("round trip", STATUS_PROTOCOL, 1'b0);
+
+    // sweep every lane of every slice through each width that it can hold
+    for (int schema = 2; schema < schema_base.num(); schema++) begin
+      load_schema(0, schema);
+      commit(1'b0, 0, schema);
+      void'(blocks_of_schema(schema, blocks));
+      capture_output = 1'b1;
+      foreach (blocks[i]) enqueue(1'b0, blocks[i]);
+      drain($sformatf("width sweep %0d, forward", schema - 2));
+      capture_output = 1'b0;
+      commit(1'b1, 0, schema);
+      reverse_blocks_of_schema(schema, blocks);
+      foreach (blocks[i]) enqueue(1'b1, blocks[i]);
+      drain($sformatf("width sweep %0d, reverse", schema - 2));
+    end
+    expect_status("width sweep", STATUS_PROTOCOL, 1'b0);
   endtask
 
   task automatic test_errors();
@@ -1605,6 +1643,7 @@ module ctu_tb;
     int blocks [$];
 
     load_case("release");
+    scan_clock_func = 1'b1;
     start_up();
     load_schema(0, 0);
     commit(1'b0, 0, 0);
@@ -1652,6 +1691,82 @@ module ctu_tb;
     holding = '0;
     holding_known = 1'b1;
     drain("traffic across the APB reset");
+    test_mode_access();
+  endtask
+
+  // an ID or CONFIG access in test mode, which must end without wait states
+  task automatic test_mode_read(string what, logic [11:0] address, logic [31:0] want, logic [31:0] mask);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if (((data ^ want) & mask) != 0) fail($sformatf("test mode: %s reads %h, expected %h", what, data, want));
+    if (apb_last_cycles != 2) fail($sformatf("test mode: %s took %0d wait states", what, apb_last_cycles - 2));
+  endtask
+
+  // both domains on scan_clk with the reset synchronizers bypassed, and no traffic
+  task automatic test_mode_access();
+    logic [31:0] data;
+    logic [31:0] status;
+
+    // stop pclk low and hand its edges to scan_clk
+    scan_clock_func = 1'b0;
+    repeat (2) @(posedge pclk);
+    scan_clk = 1'b0;
+    @(negedge pclk);
+    #500;
+    test_mode = 1'b1;
+    $display("ctu_tb: test mode from cycle %0d", cycle);
+
+    // reset both domains on scan_clk
+    @(posedge scan_clk);
+    #2000;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(posedge scan_clk);
+    #2000;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    holding_known = 1'b0;
+    expect_not_ready = 1'b1;
+
+    // The synchronizers are bypassed, so the first access after release already
+    // finds the APB side out of reset.
+    test_mode_read("ID", REG_ID, {24'h5CC7A0, 8'(LANES)}, 32'hFFFF_FF0F);
+    apb_write(REG_CONFIG, 32'h3);
+    if (apb_last_cycles != 2) fail($sformatf("test mode: CONFIG write took %0d wait states", apb_last_cycles - 2));
+    test_mode_read("CONFIG", REG_CONFIG, 32'h3, 32'h3);
+
+    // read the core registers, which cross on the same clock
+    read_status(status);
+    if (status[STATUS_CONFIGURED] || status[STATUS_BUSY] || status[STATUS_FRAMING] || status[STATUS_PROTOCOL]) begin
+      fail($sformatf("test mode: STATUS %h after reset", status));
+    end
+    apb_read(SCHEMA_BASE + 12'(8 * 130 + 4), data);
+    if (data !== shadow[130][63:32]) fail($sformatf("test mode: entry 130 upper half %h, written %h", data, shadow[130][63:32]));
+    write_entry(131, 64'h0BAD_CAFE_1357_9BDF);
+    apb_read(SCHEMA_BASE + 12'(8 * 131), data);
+    if (data !== 32'h1357_9BDF) fail($sformatf("test mode: entry 131 lower half %h", data));
+    apb_read(SCHEMA_BASE + 12'(8 * 131 + 4), data);
+    if (data !== 32'h0BAD_CAFE) fail($sformatf("test mode: entry 131 upper half %h", data));
+    $display("ctu_tb: test mode accesses done at cycle %0d", cycle);
+
+    // return to func mode through a reset
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    @(negedge scan_clk);
+    #500;
+    test_mode = 1'b0;
+    hold_minimum();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    holding_known = 1'b0;
+    repeat (4) @(posedge pclk);
+    core_cycles(8);
+    apb_read(REG_CONFIG, data);
+    if (data[1:0] !== 2'b00) fail($sformatf("CONFIG %h after leaving test mode", data));
+    apb_read(SCHEMA_BASE + 12'(8 * 131 + 4), data);
+    if (data !== 32'h0BAD_CAFE) fail($sformatf("entry 131 upper half %h after leaving test mode", data));
+    $display("ctu_tb: func mode again at cycle %0d", cycle);
   endtask
 
   // minimum-length resets in every cycle of a transfer that crosses to the core (R4)

@@ -26,6 +26,7 @@ ABUSE_LAST_EARLY = 1
 ABUSE_LAST_MISSING = 2
 ABUSE_MISALIGNED = 3
 ABUSE_SWAPPED = 4
+ABUSE_SWAPPED_SLOT_0 = 7
 FLAG_EXPECT_ERROR = 1 << 8
 FLAG_CAPTURE = 1 << 9
 
@@ -163,6 +164,10 @@ def split_slots(items):
     return slots
 
 
+def bitmap_beat_count(schema):
+    return (len(schema.nullable_columns()) + 1) // 2
+
+
 def reverse_case(case, block_id, schema_id, schema, rows, flags=0, source_block=0):
     """Reverse input in the interface's order for one block, and the rows that it must give."""
     slots = split_slots(model.forward_block(schema, rows))
@@ -172,6 +177,10 @@ def reverse_case(case, block_id, schema_id, schema, rows, flags=0, source_block=
     if abuse == ABUSE_SWAPPED:
         slot = next(s for s in (1, 2, 3, 0) if len(slots[s]) >= 3)
         slots[slot][1], slots[slot][2] = slots[slot][2], slots[slot][1]
+        expected = model.reverse_block(schema, slots)
+    if abuse == ABUSE_SWAPPED_SLOT_0:
+        first = bitmap_beat_count(schema)
+        slots[0][first], slots[0][first + 1] = slots[0][first + 1], slots[0][first]
         expected = model.reverse_block(schema, slots)
     case.reverse(block_id, schema_id, slots, expected, flags, source_block)
     return expected
@@ -198,6 +207,41 @@ LAYOUT_OVER_LANES = {
 LAYOUT_64_BYTE = {(0, 1): [4, 4], (0, 2): [1, 7], (0, 3): [8], (1, 0): [2, 3], (1, 1): [8], (1, 3): [6]}
 LAYOUT_32_BYTE = {(0, 1): [3, 5], (0, 2): [2], (0, 3): [1, 1, 1]}
 LAYOUT_BITMAP_HEAVY = {(0, 1): [1], (1, 2): [1], (2, 0): [1], (3, 3): [1]}
+
+# Width sweep. Lane 0 can hold 1 to 8 bytes, lane 1 up to 7 and lane 2 up to 6. Slice 0's
+# three words take the twelve cover layouts over four schemas, and the other slices add four
+# more layouts with a second pass. Each slice is rotated by four layouts, so that slice 3 ends
+# one block on 1, 1 and 6 bytes, where lane 2 still has chunks to send after lanes 0 and 1
+# have finished.
+SWEEP_COVER = [(2, 2, 4), (1, 5, 2), (3, 4, 1), (4, 1, 3), (5, 3), (1, 1, 5),
+               (2, 6), (1, 1, 6), (6, 1, 1), (7, 1), (8,), (1, 7)]
+SWEEP_EXTRA = [(3, 3, 2), (2, 2, 2, 2), (1, 2, 3, 2), (4, 4)]
+SWEEP_SCHEMAS = 4
+
+
+def sweep_layouts():
+    layouts = [{} for _ in range(SWEEP_SCHEMAS)]
+    for s in range(model.SLICES):
+        words = [1, 2, 3] if s == 0 else [0, 1, 2, 3]
+        pool = SWEEP_COVER if s == 0 else SWEEP_COVER + SWEEP_EXTRA
+        turn = (4 * s) % len(pool)
+        pool = pool[turn:] + pool[:turn]
+        for n, widths in enumerate(pool):
+            layouts[n // len(words)][(s, words[n % len(words)])] = list(widths)
+    return layouts
+
+
+def check_sweep(schemas):
+    """Raise unless every lane of every slice gets each width that it can hold."""
+    for s in range(model.SLICES):
+        seen = set()
+        for schema in schemas:
+            for lanes in schema.passes(s):
+                seen |= {(lane, f.width) for lane, f in enumerate(lanes)}
+        for lane in range(model.LANES):
+            for width in range(1, 9 - lane):
+                if (lane, width) not in seen:
+                    raise ValueError(f"sweep: slice {s} lane {lane} never has width {width}")
 
 
 def case_workload():
@@ -283,6 +327,18 @@ def case_roundtrip():
     case.schema(1, sparse, "sparse: few fields and nullable columns")
     for block_id in (110, 111):
         reverse_case(case, block_id, 1, sparse, random_rows(rng))
+
+    # width sweep, one block each way under each schema
+    sweep = []
+    for n, (layout, nullable) in enumerate(zip(sweep_layouts(), (5, 0, 17, 64))):
+        schema = build_schema(layout, random_nullable(rng, nullable), rng, scatter=True)
+        sweep.append(schema)
+        case.schema(2 + n, schema, f"width sweep {n}")
+        rows = random_rows(rng)
+        case.rows(20 + n, rows)
+        case.items(20 + n, 2 + n, model.forward_block(schema, rows))
+        reverse_case(case, 120 + n, 2 + n, schema, rows, FLAG_CAPTURE, 20 + n)
+    check_sweep(sweep)
     case.write()
 
 
@@ -296,7 +352,8 @@ def case_errors():
         (0, 2): [4, 4], (1, 0): [1, 7], (1, 3): [2, 2, 2, 2], (2, 1): [3], (3, 2): [6]},
         random_nullable(rng, 3), rng)
     case.schema(1, reverse_schema, "reverse")
-    plan = [ABUSE_NONE, ABUSE_SWAPPED, ABUSE_LAST_EARLY, ABUSE_LAST_MISSING, ABUSE_MISALIGNED, ABUSE_NONE]
+    plan = [ABUSE_NONE, ABUSE_SWAPPED, ABUSE_LAST_EARLY, ABUSE_LAST_MISSING, ABUSE_MISALIGNED, ABUSE_NONE,
+            ABUSE_SWAPPED_SLOT_0]
     for n, abuse in enumerate(plan):
         flags = abuse | (FLAG_EXPECT_ERROR if abuse != ABUSE_NONE else 0)
         reverse_case(case, 100 + n, 1, reverse_schema, random_rows(rng), flags)
@@ -389,6 +446,9 @@ def beats_for(schema, abuse):
     if abuse == ABUSE_SWAPPED:
         slot = next(s for s in (1, 2, 3, 0) if len(order[s]) >= 3)
         order[slot][1], order[slot][2] = order[slot][2], order[slot][1]
+    if abuse == ABUSE_SWAPPED_SLOT_0:
+        first = bitmap_beat_count(schema)
+        order[0][first], order[0][first + 1] = order[0][first + 1], order[0][first]
     length = max(len(o) for o in order)
     beats = []
     for n in range(length):
@@ -411,7 +471,7 @@ def check_error_models():
     rng = random.Random(808)
     schema = build_schema({(0, 2): [4, 4], (1, 0): [1, 7], (2, 1): [3], (3, 2): [6]}, random_nullable(rng, 3), rng)
     assert not model.protocol_error(schema, beats_for(schema, ABUSE_NONE))
-    for abuse in (ABUSE_SWAPPED, ABUSE_LAST_EARLY, ABUSE_LAST_MISSING, ABUSE_MISALIGNED):
+    for abuse in (ABUSE_SWAPPED, ABUSE_LAST_EARLY, ABUSE_LAST_MISSING, ABUSE_MISALIGNED, ABUSE_SWAPPED_SLOT_0):
         assert model.protocol_error(schema, beats_for(schema, abuse)), f"model: abuse {abuse} not flagged"
     flags = [n % model.ROWS == model.ROWS - 1 for n in range(2 * model.ROWS)]
     assert not model.framing_error(flags)
