@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CHECKS_OUT := build/checks
 
 # Bench, design description and lock at each level
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-slice function-top
 function-slice:
@@ -15,12 +15,14 @@ function-top:
 	$(SIGNOFF) run signoff/scupper_ctu.toml -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) \
 	  --out $(CHECKS_OUT)/function_top
 
-# Placed slack of both levels against the pending list
+# Slack of each level's last layout stage against the pending list
+SLICE_TIMING_REPORT ?= build/ctu_slice/reports/final_timing.txt
+TOP_TIMING_REPORT ?= build/scupper_ctu/reports/placed_timing.txt
+
 .PHONY: slack-check
 slack-check:
 	$(PYTHON) scripts/check_slack.py --pending signoff/pending \
-	  ctu_slice=build/ctu_slice/reports/placed_timing.txt \
-	  scupper_ctu=build/scupper_ctu/reports/placed_timing.txt
+	  ctu_slice=$(SLICE_TIMING_REPORT) scupper_ctu=$(TOP_TIMING_REPORT)
 
 # Everything that CI runs, with a count of passed and failed steps
 .PHONY: ci
