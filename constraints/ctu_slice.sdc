@@ -54,6 +54,7 @@ set config_inputs [get_ports {cfg_mode cfg_enable cfg_load_valid cfg_load_addres
 set status_outputs [get_ports {stat_idle stat_error stat_release stat_release_parity}]
 set reset_inputs [get_ports rst_n]
 set scan_inputs [get_ports {scan_in[*] scan_en}]
+set chain_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set data_inputs [concat $segment_inputs $config_inputs $reset_inputs]
 set data_outputs [concat $segment_outputs $status_outputs]
@@ -75,8 +76,16 @@ if {$mode in {func flow}} {
   set_output_delay {*}$outside -min 0 $data_outputs
 }
 if {$mode eq "func"} {
-  set_input_delay {*}$outside -max 400 $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+
+# The flow times the chain ports at speed as well, because func mode gives
+# them the same budget and the last flop of a chain also drives its own
+# logic. scan_en stays at the shift budget there, since func holds it low.
+if {$mode in {func flow}} {
+  set_input_delay {*}$outside -max 400 $chain_inputs
+  set_input_delay {*}$outside -min 0 $chain_inputs
   set_output_delay {*}$outside -max 400 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 }
@@ -86,10 +95,10 @@ if {$mode eq "func"} {
 # the top's scan ports. Data ports keep a budget so that no input is untimed.
 if {$mode in {shift flow}} {
   set outside [at_mean_arrival scan_clk]
-  set_input_delay {*}$outside -max 3000 $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max 3000 $scan_outputs
-  set_output_delay {*}$outside -min 0 $scan_outputs
+  set_input_delay {*}$outside -max 3000 -add_delay $scan_inputs
+  set_input_delay {*}$outside -min 0 -add_delay $scan_inputs
+  set_output_delay {*}$outside -max 3000 -add_delay $scan_outputs
+  set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
 }
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 3000 $data_inputs

@@ -1,10 +1,12 @@
 # ctu_slice sign-off configuration
-include = "signoff/ctu_slice.limits.toml"
+# The supply feed points stand in a file that the flow generates.
+include = ["signoff/ctu_slice.limits.toml", "signoff/ctu_slice.power.toml"]
 design = "designs/ctu_slice.json"
 
 [files]
 synth = "build/ctu_slice/synth/ctu_slice.v"
-def = "build/ctu_slice/ctu_slice_placed.def"
+def = "build/ctu_slice/results/6_final.def"
+gds = "build/ctu_slice/results/6_final.gds"
 
 # Banks: the kit's abstract, and a run-time copy of its typical view without
 # internal power, so that the specification's macro power stands alone
@@ -13,6 +15,11 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Schema store of the top, whose testbench runs the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
 
 # Modes: the drivers sit in a file of their own, since the block's timing
 # views are written without them
@@ -49,3 +56,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# eqcheck proves the routed netlist equal to the RTL with registers free, but
+# synthesis re-encodes these registers, so their next states differ one by one.
+[[retimed]]
+registers = ["g_lane*.u_lane.*", "u_banks.merged_*"]
+reason = "synthesis re-encodes the lanes' select and byte registers and the merged write word; eqcheck proves the routed netlist equal to the RTL in mode replace"

@@ -1,15 +1,17 @@
-# Block abstract from the placed database
+# Block abstract and timing view
 
 # Write one corner per session, because with several loaded every view would
-# get the slow corner's clock-to-output. The SDC is the func mode's, which sets no driving
-# cell, so no port driver is counted into the arcs.
+# get the slow corner's clock-to-output. The SDC is the func mode's, which sets
+# no driving cell, so no port driver is counted into the arcs.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_DB)
 set ::env(SDC_MODE) func
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(ABSTRACT_SPEF)
 
 # Write the views
 set corner [lindex $::env(CORNERS) 0]

@@ -51,9 +51,9 @@ export PDN_M5_PITCH = 2.7
 export PDN_M6_WIDTH = 0.544
 export PDN_M6_PITCH = 5.4
 export SUPPLY_PIN_LAYER = M6
-export M7_PITCH = 20
-export M7_VDD_OFFSET = 5
-export M7_VSS_OFFSET = 15
+export M7_PITCH = 20.448
+export M7_VDD_OFFSET = 14.454
+export M7_VSS_OFFSET = 4.230
 
 # Scan
 export SCAN_CHAINS = 4
@@ -66,3 +66,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.t
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ctu_slice/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/ctu_slice/padding.tcl

@@ -11,11 +11,17 @@ import sys
 # Plan of the slice
 BANK_MASTER = "fakeregfile_128x64"
 BANKS_PER_SET = 4
-BANK_PITCH_ROWS = 125
+BANK_PITCH_ROWS = 128
 SCAN_FLOP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
 TAP_DISTANCE = 25.0
+# Every signal pin of a bank sits on the M4 track pitch from the bank's
+# origin. A mirrored bank's pins miss the vertical tracks, so the router
+# reaches them only along M4, and each bank origin must lie on that pitch
+# as well as on a row. The bank pitch of 128 rows (34.56 um) is a multiple
+# of both.
+BANK_PIN_GRID = 0.048
 
 # Pin groups along the south edge, west to east
 PIN_GROUPS = [
@@ -233,6 +239,8 @@ def place(args):
     pitch = BANK_PITCH_ROWS * row_height
     stack_height = (BANKS_PER_SET - 1) * pitch + bank_height
     bottom = stack_bottom(core[1], core[3], stack_height, args.halo, args.least_row_span, row_height)
+    while abs(bottom / BANK_PIN_GRID - round(bottom / BANK_PIN_GRID)) > 1e-6:
+        bottom += row_height
     lines.append("# Banks")
     for index, bank in enumerate(banks):
         column, orientation = (set_a, "MY") if index < BANKS_PER_SET else (set_b, "R0")

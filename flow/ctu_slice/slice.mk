@@ -67,7 +67,7 @@ slice-floorplan: slice-synth
 	    --lef $(SLICE_SYNTH_LEFS) --config flow/ctu_slice/config.mk \
 	    --out $(SLICE_BUILD)/plan/outline.mk | tee $(SLICE_BUILD)/plan/outline.txt"
 	@$(STAGE) --name slice-floorplan --stamp $(SLICE_STAMPS)/floorplan \
-	  --inputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_BUILD)/plan/outline.mk flow/ctu_slice/floorplan.py \
+	  --inputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_SDC) $(SLICE_BUILD)/plan/outline.mk flow/ctu_slice/floorplan.py \
 	    flow/ctu_slice/floorplan.tcl flow/ctu_slice/pdn.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl \
 	    $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/2_floorplan.odb -- \
@@ -82,7 +82,8 @@ slice-floorplan: slice-synth
 .PHONY: slice-place
 slice-place: slice-floorplan
 	@$(STAGE) --name slice-place --stamp $(SLICE_STAMPS)/place \
-	  --inputs $(SLICE_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl $(SLICE_SETTINGS) \
+	  --inputs $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SDC) flow/common/scan_stitch.tcl flow/ctu_slice/padding.tcl \
+	    $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/3_place.odb -- \
 	  "$(SLICE_FLOW) do-place"
 	@$(STAGE) --name slice-place-report --stamp $(SLICE_STAMPS)/place_report \
@@ -102,18 +103,125 @@ slice-place: slice-floorplan
 	  --limits signoff/ctu_slice.limits.toml --floorplan-def $(SLICE_BUILD)/ctu_slice_floorplan.def \
 	  --def $(SLICE_PLACED_DEF) --lef $(SLICE_SYNTH_LEFS) | tee $(SLICE_BUILD)/reports/check_floorplan.txt
 
-# Abstract for the top's placement
-# Each corner's timing view is written in a session of its own.
-.PHONY: slice-abstract
-slice-abstract: slice-place
-	@$(STAGE) --name slice-abstract --stamp $(SLICE_STAMPS)/abstract \
-	  --inputs $(SLICE_RESULTS)/3_place.odb constraints/ctu_slice.sdc flow/common/write_abstract.tcl $(SLICE_SETTINGS) \
-	  --outputs $(SLICE_ABSTRACT)/ctu_slice.lef $(SLICE_ABSTRACT)/ctu_slice_slow.lib $(SLICE_ABSTRACT)/ctu_slice_fast.lib -- \
-	  "for corner in slow fast; do \
-	     $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_\$$corner \
-	       CORNERS=\$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_SDC=$(CURDIR)/constraints/ctu_slice.sdc \
+# Settings from the clock tree on
+# Each later stage reads its own settings file, which includes the earlier
+# ones, so that a change to routing does not redo placement.
+include tools/ctu_slice.mk
+SLICE_CTS_FLOW = $(SLICE_FLOW) $(SLICE_PNR_SETTINGS) DESIGN_CONFIG=$(CURDIR)/flow/ctu_slice/cts.mk
+SLICE_ROUTE_FLOW = $(SLICE_FLOW) $(SLICE_PNR_SETTINGS) DESIGN_CONFIG=$(CURDIR)/flow/ctu_slice/route.mk
+SLICE_CTS_SETTINGS = $(SLICE_SETTINGS) flow/ctu_slice/cts.mk flow/ctu_slice/layer_rc.tcl flow/ctu_slice/padding.tcl \
+	tools/ctu_slice.mk
+SLICE_ROUTE_SETTINGS = $(SLICE_CTS_SETTINGS) flow/ctu_slice/route.mk flow/ctu_slice/pre_global_route.tcl
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_REPORT = $(SLICE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
+
+SLICE_FINAL_DEF := $(SLICE_RESULTS)/6_final.def
+SLICE_FINAL_GDS := $(SLICE_RESULTS)/6_final.gds
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/ctu_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/ctu_slice_$(corner).lib)
+SLICE_POWER_CONFIG := signoff/ctu_slice.power.toml
+
+# Clock tree, banks on the register tree, repair against the tree's budgets
+.PHONY: slice-cts
+slice-cts: slice-place
+	@$(STAGE) --name slice-cts --stamp $(SLICE_STAMPS)/cts \
+	  --inputs $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc constraints/ctu_slice.sdc \
+	    flow/ctu_slice/pre_cts.tcl flow/ctu_slice/post_cts.tcl $(SLICE_CTS_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc -- \
+	  "$(SLICE_CTS_FLOW) do-cts > /dev/null && grep -h 'FLW-094\|^post cts\|^worst slack\|^tns' \
+	    $(SLICE_BUILD)/logs/4_1_cts.log"
+	@$(STAGE) --name slice-cts-report --stamp $(SLICE_STAMPS)/cts_report \
+	  --inputs $(SLICE_RESULTS)/4_cts.odb flow/common/report_stage.tcl $(SLICE_CTS_SETTINGS) \
+	  --outputs $(SLICE_REPORTS)/cts_timing.txt -- \
+	  "$(SLICE_REPORT) RUN_LOG_NAME_STEM=4_report STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc \
+	    STAGE_PARASITICS=placement STAGE_REPORT=$(SLICE_REPORTS)/cts_timing.txt > /dev/null && \
+	   cat $(SLICE_REPORTS)/cts_timing.txt"
+
+# Global routing with repair, detailed routing and filler cells
+.PHONY: slice-route
+slice-route: slice-cts
+	@$(STAGE) --name slice-global-route --stamp $(SLICE_STAMPS)/global_route \
+	  --inputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc -- \
+	  "$(SLICE_ROUTE_FLOW) do-5_1_grt > /dev/null && grep -h 'GRT-0018\|GRT-0096\|[Oo]verflow' \
+	    $(SLICE_BUILD)/logs/5_1_grt.log | tail -12"
+	@$(STAGE) --name slice-global-route-report --stamp $(SLICE_STAMPS)/global_route_report \
+	  --inputs $(SLICE_RESULTS)/5_1_grt.odb flow/common/report_stage.tcl $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_REPORTS)/global_route_timing.txt -- \
+	  "$(SLICE_REPORT) RUN_LOG_NAME_STEM=5_report STAGE_DB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc \
+	    STAGE_PARASITICS=global_routing STAGE_REPORT=$(SLICE_REPORTS)/global_route_timing.txt > /dev/null && \
+	   cat $(SLICE_REPORTS)/global_route_timing.txt"
+	@$(STAGE) --name slice-detail-route --stamp $(SLICE_STAMPS)/detail_route \
+	  --inputs $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc -- \
+	  "$(SLICE_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
+	   grep -h 'DRT-0199\|violations\|Design area' $(SLICE_BUILD)/logs/5_2_route.log $(SLICE_BUILD)/logs/5_3_fillcell.log | tail -6"
+
+# Final database, DEF, SPEF, GDS and the routed picture
+.PHONY: slice-final slice-gds
+slice-final: slice-route
+	@$(STAGE) --name slice-final --stamp $(SLICE_STAMPS)/final \
+	  --inputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL_DEF) $(SLICE_RESULTS)/6_final.spef \
+	    $(SLICE_RESULTS)/6_final.v -- \
+	  "$(SLICE_ROUTE_FLOW) do-finish > /dev/null && grep -h -A14 '^Cell type report' $(SLICE_BUILD)/logs/6_report.log"
+	@$(STAGE) --name slice-gds --stamp $(SLICE_STAMPS)/gds \
+	  --inputs $(SLICE_FINAL_DEF) $(SLICE_ROUTE_SETTINGS) --outputs $(SLICE_FINAL_GDS) -- \
+	  "$(SLICE_ROUTE_FLOW) do-gds > /dev/null && ls -l $(SLICE_FINAL_GDS)"
+	@$(STAGE) --name slice-final-report --stamp $(SLICE_STAMPS)/final_report \
+	  --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/common/report_stage.tcl \
+	    $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_REPORTS)/final_timing.txt -- \
+	  "$(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	    STAGE_PARASITICS=extracted STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt > /dev/null && \
+	   cat $(SLICE_REPORTS)/final_timing.txt"
+	@$(STAGE) --name slice-routed-image --stamp $(SLICE_STAMPS)/routed_image \
+	  --inputs $(SLICE_FINAL_DEF) flow/common/layout_image.tcl \
+	  --outputs doc/images/ctu_slice_routed.png -- \
+	  "QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(SLICE_SYNTH_LEFS)' IMAGE_DEF=$(SLICE_FINAL_DEF) \
+	    IMAGE_FILE=$(SLICE_REPORTS)/routed.png IMAGE_WIDTH=480 \
+	    $(LAYOUT_VIEWER) flow/common/layout_image.tcl && \
+	   $(IMAGE_REDUCE) $(SLICE_REPORTS)/routed.png doc/images/ctu_slice_routed.png && \
+	   ls -l doc/images/ctu_slice_routed.png"
+
+slice-gds: slice-final
+
+# Timing views and abstract of the routed slice for the top
+# Each corner's view is written in a session of its own, from the
+# constraints without port drivers.
+.PHONY: slice-views
+slice-views: slice-final
+	@$(STAGE) --name slice-views --stamp $(SLICE_STAMPS)/views \
+	  --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef constraints/ctu_slice.sdc \
+	    flow/common/write_abstract.tcl $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_VIEW_FILES) -- \
+	  "for corner in slow typical fast; do \
+	     $(SLICE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=6_views_\$$corner \
+	       CORNERS=\$$corner ABSTRACT_DB=6_final.odb ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	       ABSTRACT_DIR=$(SLICE_VIEWS) ABSTRACT_SDC=$(CURDIR)/constraints/ctu_slice.sdc \
 	       | grep '^abstract:' || exit 1; \
 	   done"
+
+# Copies of the routed views in the abstract folder, where the top's
+# placement first read the placed ones
+.PHONY: slice-abstract
+slice-abstract: slice-views
+	@$(STAGE) --name slice-abstract --stamp $(SLICE_STAMPS)/abstract \
+	  --inputs $(SLICE_VIEW_FILES) \
+	  --outputs $(SLICE_ABSTRACT)/ctu_slice.lef $(SLICE_ABSTRACT)/ctu_slice_slow.lib \
+	    $(SLICE_ABSTRACT)/ctu_slice_typical.lib $(SLICE_ABSTRACT)/ctu_slice_fast.lib -- \
+	  "cp $(SLICE_VIEW_FILES) $(SLICE_ABSTRACT)/ && ls $(SLICE_ABSTRACT)"
+
+# Supply feed points for sign-off
+# The configuration carries the points itself, so they are copied into a
+# committed file whenever the floorplan moves them.
+.PHONY: slice-power-sources
+slice-power-sources: slice-floorplan
+	@$(STAGE) --name slice-power-sources --stamp $(SLICE_STAMPS)/power_sources \
+	  --inputs $(SLICE_POWER_SOURCES) --outputs $(SLICE_POWER_CONFIG) -- \
+	  "{ echo '# Generated by make slice-power-sources from flow/common/floorplan_views.tcl. Do not edit.'; \
+	     cat $(SLICE_POWER_SOURCES); } > $(SLICE_POWER_CONFIG) && grep -c '\"M6\"' $(SLICE_POWER_CONFIG)"
 
 # Sign-off's early checks on the placed layout, in a folder of their own
 SLICE_SIGNOFF_CONFIG ?= signoff/ctu_slice.toml
@@ -123,3 +231,11 @@ slice-early: slice-place
 	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SLICE_BUILD)/signoff_early \
 	  --early $(SLICE_PLACED_DEF)
 ALL_TARGETS += slice-abstract
+
+# Whole sign-off of the routed slice
+# The top's configuration reads this run's report for its level check.
+SLICE_SIGNOFF_OUT ?= $(SLICE_BUILD)/signoff_full
+
+.PHONY: slice-signoff
+slice-signoff: slice-final slice-power-sources
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SLICE_SIGNOFF_OUT)

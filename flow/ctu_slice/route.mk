@@ -1,0 +1,22 @@
+# ctu_slice routing and finishing settings
+
+include $(PROJECT_ROOT)/flow/ctu_slice/cts.mk
+
+# Global routing
+# The router still gains at the stock 30 congestion passes around the east
+# edge of bank set B, so it gets more of them.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ctu_slice/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Finishing
+# The kit has no GDS of the banks, whose abstracts stand in their place.
+# ASAP7 has no metal fill rules in the platform, so only filler and decap
+# cells are added. Sign-off runs its own drop analysis, so the final report
+# leaves it out.
+export GDS_ALLOW_EMPTY = fake.*
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# Timing views
+# Each corner's view is written in a session of its own.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB)
