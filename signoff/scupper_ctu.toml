@@ -1,16 +1,21 @@
 # scupper_ctu sign-off configuration
-include = "signoff/scupper_ctu.limits.toml"
+# The bump feed points stand in a file that the flow generates.
+include = ["signoff/scupper_ctu.limits.toml", "signoff/scupper_ctu.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/scupper_ctu/synth/scupper_ctu.v"
-def = "build/scupper_ctu/scupper_ctu_placed.def"
+def = "build/scupper_ctu/results/6_final.def"
+gds = "build/scupper_ctu/results/6_final.gds"
 
-# Slice partition, hardened once and placed four times
+# Slice partition, hardened once and placed four times: the routed slice's
+# abstract, GDS and timing views, and its own whole run
 [[macro]]
 name = "ctu_slice"
-lef = "build/ctu_slice/abstract/ctu_slice.lef"
-lib = { slow = "build/ctu_slice/abstract/ctu_slice_slow.lib" }
+lef = "build/ctu_slice/views/ctu_slice.lef"
+gds = "build/ctu_slice/results/6_final.gds"
+lib = { slow = "build/ctu_slice/views/ctu_slice_slow.lib", typical = "build/ctu_slice/views/ctu_slice_typical.lib", fast = "build/ctu_slice/views/ctu_slice_fast.lib" }
+report = "build/ctu_slice/signoff_full/report.json"
 
 # Bitmap store banks and the schema store: the kit's abstracts, and run-time
 # copies of their typical views without internal power
@@ -40,3 +45,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# APB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+to = ["u_control.u_request_sync.first_stage"]
+reason = "four-phase request from the APB domain, taken through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge"]
+to = ["u_apb.u_acknowledge_sync.first_stage"]
+reason = "four-phase acknowledge from the core, taken through a two-flop synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_kind", "u_apb.request_write", "u_apb.request_entry", "u_apb.request_upper",
+        "u_apb.request_data", "u_apb.request_mode", "u_apb.request_bank"]
+reason = "request fields are held from before the request rises until the acknowledge is seen, and the core takes them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data"]
+reason = "the response is held from before the acknowledge rises until the request falls, and the APB side takes it only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop reset synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset pins straight through, and the tester holds both resets while the chains shift"

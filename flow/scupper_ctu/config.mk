@@ -8,8 +8,10 @@ export PLATFORM = asap7
 # Synthesis runs ahead of the flow, which starts from its netlist. The
 # slices are hardened blocks, seen through their abstract and timing views.
 export VERILOG_FILES = $(TOP_BUILD)/synth/scupper_ctu.v
+# The stock flow unsets SDC_FILE from the clock tree on, so the hooks that
+# read the constraints again take them under a name of their own.
 export SDC_FILE = $(PROJECT_ROOT)/constraints/scupper_ctu.sdc
-export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/scupper_ctu.sdc
 export SLICE_MASTER = ctu_slice
 
 # Libraries
@@ -51,6 +53,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/scan_sti
 export SCAN_NO_END_PATTERN = *first_stage*
 
 # Placement
+# Pin registers stand over their pins and the registers that feed a slice
+# under its pin edge, each in a strip 15 rows high, and the approaches to the
+# junction are kept thin, until global placement ends.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/placement_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/release_regions.tcl
+export PIN_REGISTER_HEIGHT = 4.05
+export APPROACH_DENSITY = 40
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -190,7 +190,13 @@ def main():
           f"{bitmap_x + pair_width:.3f}")
     bitmap_y = snap(band_middle - bitmap_height / 2, y_grid)
     places.append((bitmaps[0], bitmap_x, bitmap_y, "MY"))
-    places.append((bitmaps[1], snap(bitmap_x + bitmap_width + BITMAP_GAP, x_grid), bitmap_y, "R0"))
+    # The banks' pins stand on M4 along one edge, 0.144 um apart. On the
+    # grid, the unmirrored bank's edge falls on an M5 track, so every pin
+    # offered the router the same M5 column, and detailed routing left some
+    # 380 violations there. Half an M5 pitch off it, its pins are reached
+    # along M4 as the mirrored bank's are.
+    bitmap_east_x = snap(bitmap_x + bitmap_width + BITMAP_GAP, x_grid) + pitch["M5"] / 2
+    places.append((bitmaps[1], round(bitmap_east_x, 4), bitmap_y, "R0"))
     for index, inst in enumerate(slices):
         places.append((inst, round(slice_x0 + index * slice_pitch, 4), slice_y, "R0"))
 

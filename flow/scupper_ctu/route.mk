@@ -1,0 +1,17 @@
+# scupper_ctu routing and finishing settings
+
+include $(PROJECT_ROOT)/flow/scupper_ctu/cts.mk
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Finishing
+# The slices' GDS comes from their own flow. The kit has no GDS of the
+# memories, whose abstracts stand in their place. ASAP7 has no metal fill
+# rules in the platform, so only filler cells are added. Sign-off runs its
+# own drop analysis from the bumps, so the final report leaves it out.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
