@@ -36,7 +36,7 @@ endef
 # Slice
 # The RTL ties scan_out low and the layout stitches the chains, so scan_out
 # is taken off both designs and scan_en is held low.
-SLICE_EQUIV_DB ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_EQUIV_DB ?= $(SLICE_RESULTS)/6_final.odb
 SLICE_EQUIV_WORK ?= $(CURDIR)/build/equivalence/ctu_slice
 
 .PHONY: slice-equivalence
@@ -50,7 +50,7 @@ slice-equivalence: EQUIV_CLOCKS = clk
 slice-equivalence: EQUIV_CONSTANTS = scan_en=0
 slice-equivalence: EQUIV_REMOVED_PORTS = scan_out
 slice-equivalence: EQUIV_CONTROL_RULE = on
-slice-equivalence: slice-place
+slice-equivalence: slice-final
 	$(EQUIVALENCE_STEPS)
 
 # Top
@@ -58,7 +58,7 @@ slice-equivalence: slice-place
 # level. Both modes' clocks are listed, with the control rule off, as the
 # check requires for several clocks. test_mode and scan_en are held low.
 # scan_out stays compared, because the RTL gates it with test_mode.
-TOP_EQUIV_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_EQUIV_DB ?= $(TOP_RESULTS)/6_final.odb
 TOP_EQUIV_WORK ?= $(CURDIR)/build/equivalence/scupper_ctu
 
 .PHONY: top-equivalence
@@ -72,5 +72,5 @@ top-equivalence: EQUIV_CLOCKS = clk pclk scan_clk
 top-equivalence: EQUIV_CONSTANTS = scan_en=0 test_mode=0
 top-equivalence: EQUIV_REMOVED_PORTS =
 top-equivalence: EQUIV_CONTROL_RULE = off
-top-equivalence: top-place
+top-equivalence: top-final
 	$(EQUIVALENCE_STEPS)
