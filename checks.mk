@@ -17,7 +17,7 @@ function-top:
 
 # Slack of each level's last layout stage against the pending list
 SLICE_TIMING_REPORT ?= build/ctu_slice/reports/final_timing.txt
-TOP_TIMING_REPORT ?= build/scupper_ctu/reports/placed_timing.txt
+TOP_TIMING_REPORT ?= build/scupper_ctu/reports/final_timing.txt
 
 .PHONY: slack-check
 slack-check:

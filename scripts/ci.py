@@ -44,6 +44,7 @@ def main():
         ("route_slice", "make slice-final"),
         ("flow_top", "make top-place"),
         ("early_top", "make top-early"),
+        ("route_top", "make top-final"),
         ("slack", "make slack-check"),
         ("equivalence_slice", "make slice-equivalence"),
         ("equivalence_top", "make top-equivalence"),
