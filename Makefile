@@ -37,6 +37,7 @@ include flow/ctu_slice/slice.mk
 # Verification and CI
 include tools/equivalence.mk
 include tools/simulation.mk
+include tools/flat.mk
 include checks.mk
 
 .PHONY: all
