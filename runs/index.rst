@@ -52,6 +52,24 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not run
      - 11,210
+   * - slice, routed
+     - 738b1e1
+     - final, extracted
+     - +15.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 9,281
+   * - top, routed
+     - 738b1e1
+     - final, extracted
+     - -10.6
+     - -54.1
+     - +9.3
+     - 25 edges of one track
+     - 0
+     - 13,066
 
 Records
 -------
@@ -63,3 +81,5 @@ Records
    slice_placement
    top_placement
    workload_toggles
+   slice_route
+   top_route
