@@ -57,8 +57,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
-# eqcheck proves the routed netlist equal to the RTL with registers free, but
+# Equivalence checking proves the routed netlist equal to the RTL with registers free, but
 # synthesis re-encodes these registers, so their next states differ one by one.
 [[retimed]]
 registers = ["g_lane*.u_lane.*", "u_banks.merged_*"]
-reason = "synthesis re-encodes the lanes' select and byte registers and the merged write word; eqcheck proves the routed netlist equal to the RTL in mode replace"
+reason = "synthesis re-encodes the lanes' select and byte registers and the merged write word; equivalence checking proves the routed netlist equal to the RTL with registers matched by behaviour"
