@@ -20,7 +20,23 @@ module ctu_reset_sync (
     end
   end
 
-  // test mode takes the reset straight from its pin
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  // Test mode takes the reset straight from its pin. The bypass is built
+  // from fixed kit cells, as in ctu_clock_mux, so that synthesis never
+  // merges it into the reset logic behind it: with test_mode held at 0 the
+  // pin then reaches no register but the two stages above.
+  logic func_select;
+
+  INVx2_ASAP7_75t_L u_select (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (rst_n),
+    .A2 (test_mode),
+    .B1 (second_stage),
+    .B2 (func_select),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
