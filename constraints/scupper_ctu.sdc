@@ -122,6 +122,12 @@ if {$mode eq "flow"} {
   set_input_delay {*}$test -min 0 $scan_inputs
   set_output_delay {*}$test -max 3000 $scan_outputs
   set_output_delay {*}$test -min 0 $scan_outputs
+
+  # The APB registers sit on a short tree of their own, some 400 ps ahead of
+  # the mean arrival of scan_clk, so in shift their outputs need hold delay.
+  # The flow times them against scan_clk as well, so that repair adds it.
+  set_output_delay {*}$test -max 3000 -add_delay $apb_outputs
+  set_output_delay {*}$test -min 0 -add_delay $apb_outputs
 }
 
 # Scan inputs in func

@@ -46,6 +46,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
+# APB word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignored, as the interface states"
+
+# Chain inputs of the slices in func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the slices' chain inputs, which their scan flops take only while scan_en is 1; func holds scan_en at 0"
+
 # APB to core handshake
 [[crossing]]
 scheme = "synchroniser"
