@@ -159,7 +159,8 @@ top-cts: top-place
 	    CAPTURE_REPORT=$(TOP_REPORTS)/capture_cts.txt > /dev/null && \
 	   cat $(TOP_REPORTS)/cts_timing.txt $(TOP_REPORTS)/capture_cts.txt"
 
-# Global routing with repair, detailed routing and filler cells
+# Global routing with repair, detailed routing, a timing ECO on extracted
+# wires, and filler cells
 # Detailed routing starts only from a global route in which every gcell edge
 # still has free tracks. Edges that dip into the reserve are counted.
 .PHONY: top-route
@@ -182,10 +183,19 @@ top-route: top-cts
 	   cat $(TOP_REPORTS)/global_route_timing.txt"
 	@$(STAGE) --name top-detail-route --stamp $(TOP_STAMPS)/detail_route \
 	  --inputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_TIMING_VIEWS) $(TOP_ROUTE_SETTINGS) \
-	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  "$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null || \
-	     { tail -20 $(TOP_BUILD)/logs/5_2_route.log; exit 1; }; \
+	  --outputs $(TOP_RESULTS)/5_2_route_pre_eco.odb -- \
+	  "$(TOP_ROUTE_FLOW) do-5_2_route > /dev/null || { tail -20 $(TOP_BUILD)/logs/5_2_route.log; exit 1; }; \
+	   cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 	   grep -h 'DRT-0199' $(TOP_BUILD)/logs/5_2_route.log | tail -1"
+	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
+	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc flow/scupper_ctu/eco.tcl \
+	    $(TOP_SDC) $(TOP_TIMING_VIEWS) $(TOP_ROUTE_SETTINGS) \
+	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
+	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	     { tail -20 $(TOP_BUILD)/logs/5_4_eco.log; exit 1; }; \
+	   grep -h '^eco:' $(TOP_BUILD)/logs/5_4_eco.log; \
+	   $(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null || \
+	     { tail -20 $(TOP_BUILD)/logs/5_3_fillcell.log; exit 1; }"
 
 # Final database, DEF, SPEF, GDS with the slices, and the routed picture
 .PHONY: top-final top-gds
