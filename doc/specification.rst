@@ -329,7 +329,7 @@ The slice's outline is derived from its synthesized area at 56% utilization at t
 
 At the plan's shape of 102:162 and snapped to sites and rows, the core is 108.540 x 172.530 um. A 1.08 um margin for the pins makes the outline 110.700 x 174.690 um. Utilization at the start of placement is 55.7% (run record Slice placement).
 
-The eight banks stand in two stacks of four. Set A is against the west edge, mirrored (MY) so that its pins face east. Set B (R0) faces it across a 20.04 um channel that holds the write skew, the read unskew and the read register, which keeps the bank read path short. Both stacks are centred vertically, with 16.6 um of rows below them and 17.05 um above. With the stacks against the north edge, the paths from the input buffer by the south pins to the far banks missed setup by 53.9 ps after placement, and centring took that to 27.0 ps (run record Slice placement). The lanes and the output queue fill the east part, and the port registers sit along the south edge. Macros use R0 and MY only.
+The eight banks stand in two stacks of four. Set A is against the west edge, mirrored (MY) so that its pins face east. Set B (R0) faces it across a 20.04 um channel of standard-cell rows. The banks stand at a pitch of 128 rows (34.56 um), because every bank's pins must sit on the M4 track pitch as well as on a row, so a stack of four is 137.28 um high. Both stacks are centred vertically, with 18.36 um of rows below them and 16.89 um above. The placer puts the read register east of set B, where the lanes' crossbars take it, rather than in the channel. In the routed slice, 236 of its 256 bits stand within 20 um of set B's east edge and 4 stand in the channel (run record Slice clock tree, routing and sign-off). With the stacks against the north edge, the paths from the input buffer by the south pins to the far banks missed setup by 53.9 ps after placement, and centring took that to 27.0 ps (run record Slice placement). The lanes and the output queue fill the east part, and the port registers sit along the south edge. Macros use R0 and MY only.
 
 The slice has 582 signal pins, all on its south edge, facing the band. They stand on M5 tracks across the whole edge, about 0.175 um apart, in groups from west to east: scan inputs, input segment, credits, clock and reset, configuration, status, output segment and scan outputs.
 
