@@ -47,9 +47,9 @@ Each run plays its cases, checks every output beat against the model and ends wi
      -
      - passes (commit 75d415c)
    * - ``commit``
-     - A commit and a forward-to-reverse mode change while rows arrive every cycle, then back to forward mode. Checks that input stops at the block boundary and the next row is row 0 under the new schema.
+     - A commit and a forward-to-reverse mode change while rows arrive every cycle, then back to forward mode. Then a commit written while the rows pause for about 420 cycles after row 39 of a block. Checks that input stops at the block boundary, that no row under the new schema is taken before the earlier blocks' ``out_last``, and that the next row is row 0 under the new schema. In the pause, ``STATUS.commit_busy`` must stay set with the old bank active, and the paused block must be transposed under the old schema.
      - R15
-     - passes (commit 75d415c)
+     - passes, the pause case included
    * - ``release``
      - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks.
      - R16

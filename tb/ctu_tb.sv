@@ -545,6 +545,10 @@ module ctu_tb;
     logic [12:0] tag;
 
     if (switch_armed && blocks_started >= switch_at) begin
+      if (expect_head != expect_tail) begin
+        fail($sformatf("block %0d: first row under the new schema taken before the out_last of block %0d", block,
+                       expect_block[expect_head]));
+      end
       active_schema = switch_schema;
       active_reverse = switch_reverse;
       parity_count = 0;
@@ -1507,6 +1511,7 @@ module ctu_tb;
   task automatic test_commit();
     logic [31:0] status;
     int blocks [$];
+    int paused;
 
     load_case("commit");
     start_up();
@@ -1558,6 +1563,41 @@ module ctu_tb;
     enqueue(1'b0, 4);
     enqueue(1'b0, 5);
     drain("forward after reverse");
+
+    // a commit while the rows pause after row 39 of a block
+    apb_write(REG_CONFIG, 32'h0);
+    enqueue(1'b0, 0);
+    enqueue(1'b0, 1);
+    wait_rows(rows_accepted + 40);
+    hold_stream = 1'b1;
+    paused = expect_tail - 1;
+    $display("ctu_tb: rows paused after row 39 of block %0d at cycle %0d", expect_block[paused], cycle);
+    core_cycles(150);
+    apb_write(REG_COMMIT, 32'h1);
+    switch_at = blocks_started;
+    switch_schema = 2;
+    switch_reverse = 1'b0;
+    switch_armed = 1'b1;
+    $display("ctu_tb: commit taken at cycle %0d with block %0d open", cycle, expect_block[paused]);
+
+    // The paused block keeps the old schema, so the commit must still wait for its row 127.
+    core_cycles(100);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_BANK] !== 1'b1) begin
+      fail($sformatf("STATUS %h while block %0d waits for row 40: the commit must wait for the block boundary", status,
+                     expect_block[paused]));
+    end
+
+    // resume with row 40 of the old block
+    $display("ctu_tb: rows resume at cycle %0d", cycle);
+    hold_stream = 1'b0;
+    wait_rows(rows_accepted + 88 + 1);
+    if (switch_armed) fail("bench: the block after the pause did not start under the new schema");
+    read_status(status);
+    if (status[STATUS_BANK] !== 1'b0 || status[STATUS_MODE] !== 1'b0 || status[STATUS_BUSY] !== 1'b0) begin
+      fail($sformatf("STATUS %h once the block after the pause has begun", status));
+    end
+    drain("commit during a pause in the rows");
   endtask
 
   task automatic test_release();

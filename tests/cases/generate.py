@@ -187,11 +187,14 @@ def reverse_case(case, block_id, schema_id, schema, rows, flags=0, source_block=
 
 
 def forward_blocks(case, rng, schema_id, schema, block_ids, schemas_for_items=None):
+    blocks = {}
     for block_id in block_ids:
         rows = random_rows(rng)
         case.rows(block_id, rows)
         for other_id, other in (schemas_for_items or [(schema_id, schema)]):
             case.items(block_id, other_id, model.forward_block(other, rows))
+        blocks[block_id] = rows
+    return blocks
 
 
 LAYOUT_ASSORTED = {
@@ -368,12 +371,17 @@ def case_commit():
     case.schema(0, first, "first forward schema")
     case.schema(1, second, "second forward schema")
     # every block's items under both schemas, since the commit decides which one applies
-    forward_blocks(case, rng, 0, first, range(0, 6), [(0, first), (1, second)])
+    blocks = forward_blocks(case, rng, 0, first, range(0, 6), [(0, first), (1, second)])
     third = build_schema({(0, 3): [2, 2], (1, 1): [3, 5], (2, 0): [8], (3, 2): [1, 2]},
                          random_nullable(rng, 4), rng)
     case.schema(2, third, "reverse schema after the mode change")
     for block_id in (100, 101, 102):
         reverse_case(case, block_id, 2, third, random_rows(rng))
+
+    # the third schema in forward mode, for the commit written while the rows pause mid-block
+    case.comment("forward blocks under schema 2")
+    for block_id, rows in blocks.items():
+        case.items(block_id, 2, model.forward_block(third, rows))
     case.write()
 
 
