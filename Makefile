@@ -38,6 +38,7 @@ include flow/ctu_slice/slice.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include tools/flat.mk
+include tools/power.mk
 include checks.mk
 
 .PHONY: all

@@ -83,3 +83,4 @@ Records
    workload_toggles
    slice_route
    top_route
+   slice_copy_power
