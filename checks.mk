@@ -28,3 +28,17 @@ slack-check:
 .PHONY: ci
 ci:
 	$(PYTHON) scripts/ci.py --log-dir $(CHECKS_OUT)/ci
+
+# Worst-drop instances of each level's whole sign-off run
+.PHONY: worst-drop
+worst-drop:
+	$(PYTHON) scripts/worst_drop.py --run build/ctu_slice/signoff_full
+	$(PYTHON) scripts/worst_drop.py --run build/scupper_ctu/signoff_full
+
+# Whole sign-off of both levels, the slice first since the top reads its
+# verdict, then the targets that sign-off does not measure
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory targets flat-timing worst-drop slice-copy-power
