@@ -62,3 +62,10 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 [[retimed]]
 registers = ["g_lane*.u_lane.*", "u_banks.merged_*"]
 reason = "synthesis re-encodes the lanes' select and byte registers and the merged write word; equivalence checking proves the routed netlist equal to the RTL with registers matched by behaviour"
+
+# Power-virus window
+# Power and IR drop count only the rows' streaming, from the first row taken
+# to the last chunk sent, not the register setup and drain around it.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -96,3 +96,10 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the reset pins straight through, and the tester holds both resets while the chains shift"
+
+# Power-virus window
+# Power and IR drop count only the rows' streaming, from the first row taken
+# to the last chunk sent, not the register setup and drain around it.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
