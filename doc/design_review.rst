@@ -58,7 +58,7 @@ Runs named ``test=...`` are runs of the top-level testbench, and every one of th
      - high
      - The slice was to be signed off on ``u_slice0``, which skips its header word and idles its read set and crossbars 32 of every 128 cycles, and the top would count every copy at that power.
      - The slice's power and IR come from ``u_slice1``.
-     - power of each copy in the top's workload run, and the slice's power and IR runs (not run yet)
+     - ``make slice-copy-power``: ``u_slice1`` is within 0.01% of the hottest copy and ``u_slice0`` draws 19% less (run record Power of each slice copy); the slice's sign-off power and IR read ``u_slice1``
    * - R10
      - medium
      - Two offset 50 um grids put VDD and VSS bumps 35.4 um apart, twice the density that one 50 um grid allows.

@@ -67,7 +67,9 @@ It also fails on copies of the reports with ``u_slice2``'s power report cut at 3
 Load of the IR sign-off
 -----------------------
 
-A single extra run of the same setup dumped ``u_slice1`` from time zero to the end of the test (13,420.79 ns) and gave 28.20 mW. The slice's recorded sign-off run gives 27.97 mW for the same part (its 48.77 mW less the 20.8 mW of bank figures), so the two methods agree to within 1%. That run reports a workload time of 13,420.79 ns and 654.5 nJ, so its power is the average over the whole test, in which rows stream for only 33% of the time. Over the streaming window ``u_slice1`` draws 90.7 mW with the bank figures, 1.86 times the load of the slice's IR run. Scaled linearly, that run's 0.53% static drop would become about 0.98%, above the slice's 0.8% share. This was not run, and linear scaling is only an estimate. The IR load of both levels still needs a check against the streaming window.
+A single extra run of the same setup dumped ``u_slice1`` from time zero to the end of the test (13,420.79 ns) and gave 28.20 mW. The slice's recorded sign-off run gives 27.97 mW for the same part (its 48.77 mW less the 20.8 mW of bank figures), so the two methods agree to within 1%. That run reports a workload time of 13,420.79 ns and 654.5 nJ, so its power is the average over the whole test, in which rows stream for only 33% of the time. Over the streaming window ``u_slice1`` draws 90.7 mW with the bank figures, 1.86 times the load of the slice's IR run. Scaled linearly, that run's 0.53% static drop would have become about 0.98%, above the slice's 0.8% share.
+
+Both levels' sign-off configurations now count power and IR over the window, from the figures ``workload_start_ns`` to ``workload_end_ns`` that the bench prints (8,923 to 13,420 ns). A sign-off run of the slice's power and IR checks on the same layout then gave 88.8 mW and a drop of 0.715% on VDD and 0.704% on VSS, under the 0.8% limit. The drop grows less than the power because the banks' 22.0 mW of specification power does not change with the window. These are estimates, since they rest on the banks' typical-only views.
 
 Not checked
 -----------
