@@ -58,7 +58,7 @@ slice-copy-power-$(1): slice-copy-power-inputs
 	  POWER_DB=$(COPY_POWER_SLICE)/6_final.odb POWER_SPEF=$(COPY_POWER_SLICE)/6_final.spef \
 	  POWER_SDC='$(COPY_POWER_SDC)' POWER_PERIOD_NS=$(COPY_POWER_PERIOD_NS) \
 	  POWER_JSON=$(COPY_POWER_WORK)/$(1)/power.json \
-	  $(PNR_RUN) flow/common/slice_copy_power.tcl > $(COPY_POWER_WORK)/$(1)/power.log 2>&1 \
+	  $(PNR_RUN) tools/slice_copy_power.tcl > $(COPY_POWER_WORK)/$(1)/power.log 2>&1 \
 	  || { tail -20 $(COPY_POWER_WORK)/$(1)/power.log; exit 1; }
 	@grep -A 12 '^Group' $(COPY_POWER_WORK)/$(1)/power.log
 	@test "$(COPY_POWER_KEEP_VCD)" = 1 || rm -f $(COPY_POWER_WORK)/$(1)/activity.vcd
