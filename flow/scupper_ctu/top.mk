@@ -188,10 +188,10 @@ top-route: top-cts
 	   cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 	   grep -h 'DRT-0199' $(TOP_BUILD)/logs/5_2_route.log | tail -1"
 	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc flow/scupper_ctu/eco.tcl \
+	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc tools/top/routed_eco.tcl \
 	    $(TOP_SDC) $(TOP_TIMING_VIEWS) $(TOP_ROUTE_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/top/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
 	     { tail -20 $(TOP_BUILD)/logs/5_4_eco.log; exit 1; }; \
 	   grep -h '^eco:' $(TOP_BUILD)/logs/5_4_eco.log; \
 	   $(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null || \
