@@ -11,7 +11,7 @@ ctu_slice,excepted_endpoints,0
 ctu_slice,exceptions,2
 ctu_slice,hold_slack_ns,0.011396
 ctu_slice,period_ns,0.714
-ctu_slice,power_mw,48.7679
+ctu_slice,power_mw,88.8027
 ctu_slice,setup_slack_ns,0.030434
 ctu_slice,synth_cells,45914
 ctu_slice,timed_endpoints,42488
