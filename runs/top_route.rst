@@ -1,7 +1,7 @@
 Top clock tree and routing
 ==========================
 
-The top was taken from its placement to GDS, with the slices' routed views and GDS. The global route of the first placement overflowed near the pins west of the junction, and the first detailed route could not close at one bitmap bank. Three changes of the layout, one of the clock tree repair and one of the routing reserves brought the top to a clean detailed route with 9 setup endpoints open by up to 10.6 ps.
+The top was taken from its placement to GDS, with the slices' routed views and GDS. The global route of the first placement overflowed near the pins west of the junction, and the first detailed route could not close at one bitmap bank. Three changes of the layout, one of the clock tree repair and one of the routing reserves brought the top to a clean detailed route. A change of the flow's constraints and a timing ECO on the routed wires closed its timing.
 
 Global routing overflow
 -----------------------
@@ -58,15 +58,96 @@ The first detailed route stopped at 387 violations with unrouted nets. All but a
      - 21 edges
      - 387, unrouted
      - 80,776
-   * - bank pins off the M5 track, final
+   * - bank pins off the M5 track
      - -10.6 / -54.1
      - +9.3
      - 25 edges
      - 0
      - 79,450
+   * - APB outputs timed on scan_clk
+     - +1.8 / 0
+     - +8.5
+     - 44 edges
+     - 0
+     - 75,624
+   * - reset bypass cells, before the ECO
+     - -10.5 / -98.6
+     - +4.0
+     - 101 edges
+     - 0
+     - not read
+   * - timing ECO on extracted wires, final
+     - +7.0 / 0
+     - +5.9
+     - 101 edges
+     - 0
+     - 79,093
 
-Overflow counts gcell edges over the adjusted capacity after the repairs of the global routing step. Every one of them still had free tracks, and none was short of tracks. The final route left 25 such edges of one track each, scattered along columns about 70 um apart and at the bitmap banks' channel, which neither 250 congestion passes nor a lower reserve cleared.
+Overflow counts gcell edges over the adjusted capacity after the repairs of the global routing step. Every one of them still had free tracks, and none was short of tracks. The routes left 25 to 101 such edges of one track each, scattered along columns about 70 um apart and at the bitmap banks' channel, which neither 250 congestion passes nor a lower reserve cleared.
 
-The final figures are from extracted parasitics at SS (setup) and FF (hold). Hold at SS is +27.0 ps. The 9 endpoints that miss setup all start at a port: ``out_ready`` into the enables of ``u_skid``'s slot clock gates and its ``out_slot_valid`` and ``out_last`` registers (-10.6 ps), and one bit each of ``in_data``, ``in_tag`` and ``in_last`` into their pin registers (-8.4 ps, hold delay on the path). Scan capture meets hold by 123.9 ps from APB to core and 86.8 ps from core to APB at FF. The banks and the schema store have typical-only views with a 10% derate, so these figures are estimates.
+The figures are from extracted parasitics at SS (setup) and FF (hold). On the final layout hold at SS is +27.5 ps, and scan capture meets hold by 63.5 ps from APB to core and by 55.4 ps from core to APB at FF. The banks and the schema store have typical-only views with a 10% derate, so these figures are estimates.
 
-Not run at this stage: the whole sign-off, whose results stand in the table of runs and in the pending list.
+Sign-off
+--------
+
+The first whole sign-off ran on the layout of the fourth row, with the slice's views and GDS of that time. It ended with SIGNOFF FAIL: 24 checks passed, among them drc (no marker beyond the stock classes), lvs, routing (no violation), ir (1.321%, 9.2 mV, against 1.6%), power (38.8 mW), clocks and electrical. These failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - check
+     - report
+     - what followed
+   * - slack
+     - setup in func at SS -4.4 ps (``out_ready`` to ``u_skid.out_slot_valid[0]``, 3 endpoints); output hold in shift -21.8, -34.3 and -44.1 ps at SS, TT and FF (``u_apb.prdata`` to ``apb_prdata``, up to 34 endpoints)
+     - The APB registers sit on their own tree, some 400 ps ahead of the mean arrival of ``scan_clk``, and the flow never timed their outputs on that clock. The flow's constraints now time them on ``scan_clk`` too. On the rebuilt layout slack passes: setup +6.7 ps, hold +8.1 ps.
+   * - structure
+     - ``apb_paddr[0]`` and ``apb_paddr[1]`` unread
+     - Listed as allowed, since the registers are words. Passes.
+   * - crossings
+     - 16 crossings from ``scan_in`` to the slices' ``scan_in`` pins unlisted; the raw resets reach 838 core and 158 APB registers
+     - The chain inputs are listed for func. The resets stay open: synthesis merged the test-mode bypass of ``ctu_reset_sync`` into the logic behind it (an OA222 whose consensus term takes the raw pin), which needs a change of the RTL or of synthesis.
+   * - bench
+     - ``scan_clk`` had no ``period_ns`` in the design description
+     - Given since; not run again here.
+   * - levels
+     - no run of the slice has judged this GDS
+     - The slice was rebuilt during the run. On the top rebuilt with its new views and GDS, the slice's own run reads OPEN, which leaves the top open.
+   * - record
+     - no row for the top in the figures of runs
+     - Written by a whole run with ``--record`` once the top is settled.
+
+The top was then rebuilt from synthesis on the new constraints and the slice's new views. Sign-off's slack, structure, crossings, electrical, clocks and levels checks were run again on it; drc, lvs, ir, power, the bench and gate simulation were not.
+
+Timing ECO
+----------
+
+The RTL change to the reset synchronizers (see Sign-off) moved the placement slightly, and the routed top then missed setup by 10.5 ps on 48 ``in_data`` endpoints and a few ``in_tag`` and ``in_slot_valid`` ones. Each path is a pin, its input buffer, four or five hold cells and the pin register. The register's clock arrives about 80 ps before the mean arrival that the port budget counts from at SS, but after it at FF, because its leaf net is long and wire-dominated. Hold repair at the clock tree step had added about 300 ps of delay at SS on placement estimates, and the routed wires left 46 ps of hold at FF on the same paths.
+
+A timing ECO stage now runs between detailed routing and the filler cells (``tools/top/routed_eco.tcl``). It reads the constraints again with the port budgets on the built tree, repairs setup and hold on extracted parasitics with margins of 5 ps, routes the changed nets and extracts again. Its own extraction read -8.6 ps before and +9.0 ps after. The final report reads +7.0 ps setup at SS, +5.9 ps hold at FF and +9.3 ps hold at SS, with no router violation. Capture mode on the final layout meets hold by 83.3 ps from APB to core and by 53.3 ps from core to APB at FF.
+
+Second whole sign-off
+---------------------
+
+The fixes for the first run's misses went in as follows. The flow's constraints time the APB outputs on ``scan_clk``. The configuration allows ``apb_paddr[1:0]`` unread and lists ``scan_in`` to the slices' chain inputs as a crossing in func. ``ctu_reset_sync`` builds its test-mode bypass from an inverter and an AO22 of the kit, instantiated by name as in ``ctu_clock_mux``, so that synthesis can no longer merge the bypass into the reset logic behind it.
+
+A whole run on the layout of commit a37eb19, with the slice's recorded run, passed every check that it reached except ``ir``. It was stopped after 2,184 s, once the power window below was found, so ``mutants``, ``drc``, ``levels`` and ``record`` have no verdict from it.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  crossings    9 of 9 items passed, 85 s
+   PASS  bench        17 of 17 items passed, 396 s
+   PASS  slack        45 of 45 items passed, 468 s
+   PASS  lvs          7 of 7 items passed, 733 s
+   PASS  power        4 of 4 items passed, 1063 s
+   FAIL  ir           1 of 2 items passed, 1508 s
+           fail drop/VSS: 1.8103 % (at most 1.6), 12.7 mV at u_slice2 (311.814, 159.981)
+   PASS  routing      6 of 6 items passed, 1566 s
+   PASS  gatesim      24 of 24 items passed, 1905 s
+   PASS  sdc          22 of 22 items passed, 2184 s
+
+The drop on VSS is worst at the four slices, 12.3 to 12.7 mV, against 6.5 to 6.9 mV on VDD at the same load (233 mW). The drop is read at one point of each slice, its centre, and there a VDD strap of M7 crosses the slice while the nearest VSS strap is 10.2 um away. The band's own cells drop up to 10.2 mV on VDD and 10.4 mV on VSS, at the bitmap banks and the schema store in the west of the band, and 3 to 6 mV elsewhere. These figures rest on the typical-only SRAM views and are estimates.
+
+That run, like the first, took the workload's power as the average over the whole test. Rows stream for only a third of it, so the configurations of both levels now count power and IR from ``workload_start_ns`` to ``workload_end_ns`` (run record Power of each slice copy). On the slice this raised the power from 48.8 to 88.8 mW and the drop from 0.53% to 0.72% of the supply, still under its 0.8%.
