@@ -107,7 +107,7 @@ Runs named ``test=...`` are runs of the top-level testbench, and every one of th
    * - R19
      - medium
      - The plan placed slices 102 um wide at a 114 um step under M7 straps every 40 um per rail. 114 is not a multiple of 40, so each copy sees its M7 landings at other points, while the one slice IR run is fed at one set of points.
-     - The slice keeps the width derived from its area (110.70 um), and the M7 pitch follows the slice pitch instead. Each rail has a strap every 20.448 um, one sixth of the 122.688 um pitch, so every copy has the same landings.
+     - The slice keeps the width derived from its area (110.70 um), and the M7 pitch follows the slice pitch instead. Each rail has a strap every 20.448 um, one sixth of the 122.688 um pitch, so every copy has the same landings. The layout later halved it to one twelfth (10.224 um), which keeps that property.
      - the top's grid, which takes the pitch from the placed slices, and the slice's IR run fed at those landings (not run yet)
    * - R20
      - low

@@ -397,9 +397,9 @@ Bumps and top grid
 
 VDD and VSS bumps share one 50 um grid over the whole top and alternate in a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal. On 501.12 x 250.56 um the grid has 10 columns and 5 rows, centred, 50 bumps in all: 25 VDD and 25 VSS. Each bump lands on the M9 straps under a 16 um pad. M9 and M8 form a dense mesh, tied to M7 straps over the slices and over the band.
 
-Over the slices, the M7 straps are 0.544 um wide and alternate VDD and VSS 10.224 um apart, so each rail has a strap every 20.448 um. That is one sixth of the slice pitch, so every slice copy sees its landings at the same points: VDD at x = 14.454 + 20.448k um and VSS at x = 4.230 + 20.448k um from the slice's origin. The pitch is taken from the placed slices, and it moves with the slice pitch.
+Over the slices, the M7 straps are 0.544 um wide and alternate VDD and VSS 5.112 um apart, so each rail has a strap every 10.224 um. That is one twelfth of the slice pitch, so every slice copy sees its landings at the same points: VDD at x = 6.786 + 10.224k um and VSS at x = 1.674 + 10.224k um from the slice's origin. The pitch is taken from the placed slices, and it moves with the slice pitch. A first layout used one sixth of the slice pitch (20.448 um a rail). Halving it took the slice's own drop at the streaming power from 0.715% to 0.597% and the top's global route from 101 to 44 gcell edges over the adjusted capacity (run record Top clock tree and routing).
 
-The pitch also keeps the slice's share. With a landing every 50 um, the design review estimated the drop along the slice's M6 straps between two landings at 0.88% (finding R11), over the slice's whole 0.8%. Drop along a uniformly loaded strap fed at both ends grows with the square of the span, so 20.448 um gives about 0.88% x (20.448 / 50)² = 0.15%. That leaves about 0.65% for the vias, the M5 straps and the M1 and M2 rails. These are estimates, resting on the typical-only SRAM power.
+The pitch also keeps the slice's share. With a landing every 50 um, the design review estimated the drop along the slice's M6 straps between two landings at 0.88% (finding R11), over the slice's whole 0.8%. Drop along a uniformly loaded strap fed at both ends grows with the square of the span, so 10.224 um gives about 0.88% x (10.224 / 50)² = 0.04%. That leaves about 0.76% for the vias, the M5 straps and the M1 and M2 rails. These are estimates, resting on the typical-only SRAM power.
 
 Slice grid
 ~~~~~~~~~~

@@ -43,7 +43,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Power grid
-# The top lands an M7 strap of each rail every 20 um over the slice, so that
+# The top lands an M7 strap of each rail every 10 um over the slice, so that
 # the drop along an M6 strap between two landings stays a small share of the
 # slice's budget. The feed points of the slice's own drop analysis sit there.
 export PDN_TCL = $(PROJECT_ROOT)/flow/ctu_slice/pdn.tcl
@@ -51,9 +51,9 @@ export PDN_M5_PITCH = 2.7
 export PDN_M6_WIDTH = 0.544
 export PDN_M6_PITCH = 5.4
 export SUPPLY_PIN_LAYER = M6
-export M7_PITCH = 20.448
-export M7_VDD_OFFSET = 14.454
-export M7_VSS_OFFSET = 4.230
+export M7_PITCH = 10.224
+export M7_VDD_OFFSET = 6.786
+export M7_VSS_OFFSET = 1.674
 
 # Scan
 export SCAN_CHAINS = 4

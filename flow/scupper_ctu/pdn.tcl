@@ -30,10 +30,10 @@ if {[llength $slice_x] != 4} {
 }
 
 # M7 pitch over the slices
-# Six pitches per slice pitch, so that every copy sees its M7 landings at the
+# Twelve pitches per slice pitch, so that every copy sees its M7 landings at the
 # same places, and the pattern is centred on the slice.
 set slice_pitch [expr {[lindex $slice_x 1] - [lindex $slice_x 0]}]
-set m7_pitch [expr {round($slice_pitch / 6.0 * 1000) / 1000.0}]
+set m7_pitch [expr {round($slice_pitch / 12.0 * 1000) / 1000.0}]
 set m7_width 0.544
 set m7_half [expr {$m7_pitch / 2.0}]
 set m7_straps [expr {int($slice_width / $m7_half)}]
