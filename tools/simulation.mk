@@ -29,8 +29,8 @@ endef
 # The top is simulated with the slices' netlists linked in, so its slice
 # chains are shifted through the real slice cells.
 SCAN_WORK := $(CURDIR)/build/scan_sim
-SCAN_SLICE_DB ?= $(SLICE_RESULTS)/3_place.odb
-SCAN_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+SCAN_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 SCAN_SLICE_NETLIST ?= $(SCAN_WORK)/netlists/ctu_slice.v
 SCAN_TOP_NETLIST ?= $(SCAN_WORK)/netlists/scupper_ctu.v
 SCAN_MACRO_MODELS = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
@@ -49,10 +49,10 @@ define SCAN_SHIFT_RUN
 endef
 
 .PHONY: sim-netlist-slice sim-netlist-top
-sim-netlist-slice: slice-place
+sim-netlist-slice: slice-final
 	$(call WRITE_NETLIST,$(SCAN_SLICE_DB),$(SCAN_WORK)/netlists/ctu_slice.v)
 
-sim-netlist-top: top-place
+sim-netlist-top: top-final
 	$(call WRITE_NETLIST,$(SCAN_TOP_DB),$(SCAN_WORK)/netlists/scupper_ctu.v)
 
 .PHONY: scan-chains-slice scan-shift-slice scan-shift-top scan-shift
