@@ -49,7 +49,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
    * - ``commit``
      - A commit and a forward-to-reverse mode change while rows arrive every cycle, then back to forward mode. Then a commit written while the rows pause for about 420 cycles after row 39 of a block. Checks that input stops at the block boundary, that no row under the new schema is taken before the earlier blocks' ``out_last``, and that the next row is row 0 under the new schema. In the pause, ``STATUS.commit_busy`` must stay set with the old bank active, and the paused block must be transposed under the old schema.
      - R15
-     - passes, the pause case included
+     - passes, the pause case included (commit 3f2f615)
    * - ``release``
      - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks.
      - R16
@@ -67,12 +67,12 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R4
      - passes (commit 75d415c)
 
-These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist, from random start states, draws mutants from them and counts coverage over all of them. None of those has given a result yet.
+These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist from random start states (gatesim), draws mutants from them and counts coverage over all of them. Gate simulation, coverage (99.8% of lines, 99.6% of branches) and the mutant bars pass at both levels in the whole sign-off runs. Five mutants survive at the top, and no port-level test can catch them: one gives a logically equal lane select, one writes a stray byte that a later write always overwrites, one inverts a bank's write clock that the memory model does not time, one drops ``!input_ready`` from the commit's drain condition, which the input's block-boundary and the slices' idle terms already imply, and one lets ``apb_prdata`` change outside an access, where the APB protocol leaves it undefined. The pause case of the ``commit`` run was added while the fourth was examined, and it catches a design that loads the new schema mid-block.
 
 Layout and IR findings
 ----------------------
 
-R9, R10, R11 and R19 are covered by sign-off runs, not by the testbench. The slice's power and IR run takes ``u_slice1``'s activity from the workload and is fed where the top's M7 straps cross the slice's M6 straps. The top's IR run is fed from the checkerboard bumps. Each IR fix is recorded with the worst-drop instances before and after it. No power or IR run has given a result yet at either level.
+R9, R10, R11 and R19 are covered by sign-off runs, not by the testbench. The slice's power and IR run takes ``u_slice1``'s activity from the workload's streaming window and is fed where the top's M7 straps cross the slice's M6 straps. The top's IR run is fed from the checkerboard bumps. ``make worst-drop`` lists the worst-drop instances of each level's last whole run, and each IR fix is recorded with them before and after it (run record Top clock tree and routing). ``make slice-copy-power`` gives the power of each slice copy in the top's workload (run record Power of each slice copy).
 
 Project checks
 --------------
@@ -86,27 +86,27 @@ Project checks
      - state
    * - scan shift simulation
      - Runs the placed netlist of each level in shift mode with the kit's cell models, shifts a known pattern through every chain and checks that each chain returns it after exactly its length.
-     - passes on the slice's four chains. Not yet run on the top with eight top chains
+     - passes on both routed levels: the slice's four chains and the top's eight chains with the sixteen slice chains behind them
    * - four-state simulation
      - A short simulation of the top from unknown state, in the simulator's four-state mode. After reset, no control output (``in_ready``, ``out_valid``, ``out_last``, ``out_slot_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be unknown.
-     - passes on the top's RTL. The placed-netlist run has not passed yet
+     - passes on the top's RTL and on the routed netlists
    * - equivalence
      - Proves each level's placed netlist equal to its RTL, outside scan and test mode.
-     - passes at both levels
+     - passes at both routed levels
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
-     - not built
+     - built (``make flat-timing``). Passes on the routed levels: func hold +3.2 ps and shift hold +1.7 ps at FF, func setup +18.0 ps at SS
    * - capture timing
      - Times capture mode (``test_mode`` = 1, ``scan_en`` = 0) at both corners, including the paths between the APB and core domains.
-     - built. On the placed top with ideal clocks, setup is met by 3.7 ns and the crossings' hold by 35.4 ps at FF (run record Top placement). Must be run again after the clock tree (R17)
+     - built. Runs at every stage from the clock tree on. On the routed top it meets hold by 83.3 ps from APB to core and 53.3 ps from core to APB at FF (run record Top clock tree and routing, R17)
    * - floorplan and scan check
      - Runs on the placed design and the flow's settings: utilization, keep-outs, row pieces, pin sides, macro orientation, chain count and balance, chain ends and routing layers.
-     - built for the slice, where it passes (55.7% utilization, chains 0.0% apart). Not yet run on the top
+     - passes at both levels (slice 55.7% utilization, chains 0.0% apart; top chains 1.7% apart)
    * - Vt mix
      - Counts SLVT cells against the specification's 25% at each level.
-     - not built. Synthesis reports the share (6.4% in the slice, commit 508d008)
+     - built (``make targets``). Passes: 16.6% in the slice and 20.8% at the top, routed
    * - toggle rates
      - A probe of the workload on slice 1's read register and input register. Fails when the read register's rate falls under 0.9.
      - built. 1.000 and 0.750 changes per bit and cycle (run record Workload toggle rates, R13)
 
-CI runs the sign-off command's lock, design and bench checks at both levels, the flow of both levels through placement with the early sign-off checks, the placed slack against the pending list, and the equivalence check of each level's placed netlist against its RTL.
+CI runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the flow of both levels through detailed routing with the early sign-off checks, the routed slack against the pending list, the equivalence check of each level's routed netlist against its RTL, the scan shift simulation and the toggle probe. ``make signoff`` runs the whole sign-off of both levels and the project's own checks.
