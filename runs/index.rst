@@ -70,6 +70,24 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 25 edges of one track
      - 0
      - 13,066
+   * - top, routed, timing ECO
+     - 4f801c6
+     - final, extracted
+     - +7.0
+     - 0
+     - +5.9
+     - 101 edges of one track
+     - 0
+     - 13,109
+   * - top, M7 every 10.224 um
+     - c224954
+     - final, extracted
+     - +6.6
+     - 0
+     - +7.8
+     - 44 edges of one track
+     - 0
+     - 12,886
 
 Records
 -------
