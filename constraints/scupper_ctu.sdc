@@ -123,11 +123,14 @@ if {$mode eq "flow"} {
   set_output_delay {*}$test -max 3000 $scan_outputs
   set_output_delay {*}$test -min 0 $scan_outputs
 
-  # The APB registers sit on a short tree of their own, some 400 ps ahead of
-  # the mean arrival of scan_clk, so in shift their outputs need hold delay.
-  # The flow times them against scan_clk as well, so that repair adds it.
+  # The APB registers sit on a tree of their own, whose arrival in shift
+  # lies away from the mean arrival of scan_clk (400 ps ahead on one layout,
+  # a few ps behind on another), so their ports can miss hold in shift. The
+  # flow times them against scan_clk as well, so that repair adds the delay.
   set_output_delay {*}$test -max 3000 -add_delay $apb_outputs
   set_output_delay {*}$test -min 0 -add_delay $apb_outputs
+  set_input_delay {*}$test -max 3000 -add_delay $apb_inputs
+  set_input_delay {*}$test -min 0 -add_delay $apb_inputs
 }
 
 # Scan inputs in func
