@@ -76,16 +76,28 @@ The first detailed route stopped at 387 violations with unrouted nets. All but a
      - 101 edges
      - 0
      - not read
-   * - timing ECO on extracted wires, final
+   * - timing ECO on extracted wires
      - +7.0 / 0
      - +5.9
      - 101 edges
      - 0
      - 79,093
+   * - M7 every 10.224 um a rail
+     - +6.6 / 0
+     - +7.8
+     - 44 edges
+     - 0
+     - 76,173
+   * - APB inputs timed on scan_clk, final
+     - +8.2 / 0
+     - +9.4
+     - 121 edges
+     - 0
+     - 78,512
 
-Overflow counts gcell edges over the adjusted capacity after the repairs of the global routing step. Every one of them still had free tracks, and none was short of tracks. The routes left 25 to 101 such edges of one track each, scattered along columns about 70 um apart and at the bitmap banks' channel, which neither 250 congestion passes nor a lower reserve cleared.
+Overflow counts gcell edges over the adjusted capacity after the repairs of the global routing step. Every one of them still had free tracks, and none was short of tracks. The routes left 25 to 121 such edges of one track each, scattered along columns about 70 um apart and at the bitmap banks' channel, which neither 250 congestion passes nor a lower reserve cleared.
 
-The figures are from extracted parasitics at SS (setup) and FF (hold). On the final layout hold at SS is +27.5 ps, and scan capture meets hold by 63.5 ps from APB to core and by 55.4 ps from core to APB at FF. The banks and the schema store have typical-only views with a 10% derate, so these figures are estimates.
+The figures are from extracted parasitics at SS (setup) and FF (hold). On the final layout (commit c61d2b1) hold at SS is +29.2 ps, and scan capture meets hold by 65.0 ps from APB to core and by 83.9 ps from core to APB at FF. The banks and the schema store have typical-only views with a 10% derate, so these figures are estimates.
 
 Sign-off
 --------
@@ -125,7 +137,7 @@ Timing ECO
 
 The RTL change to the reset synchronizers (see Sign-off) moved the placement slightly, and the routed top then missed setup by 10.5 ps on 48 ``in_data`` endpoints and a few ``in_tag`` and ``in_slot_valid`` ones. Each path is a pin, its input buffer, four or five hold cells and the pin register. The register's clock arrives about 80 ps before the mean arrival that the port budget counts from at SS, but after it at FF, because its leaf net is long and wire-dominated. Hold repair at the clock tree step had added about 300 ps of delay at SS on placement estimates, and the routed wires left 46 ps of hold at FF on the same paths.
 
-A timing ECO stage now runs between detailed routing and the filler cells (``tools/top/routed_eco.tcl``). It reads the constraints again with the port budgets on the built tree, repairs setup and hold on extracted parasitics with margins of 5 ps, routes the changed nets and extracts again. Its own extraction read -8.6 ps before and +9.0 ps after. The final report reads +7.0 ps setup at SS, +5.9 ps hold at FF and +9.3 ps hold at SS, with no router violation. Capture mode on the final layout meets hold by 83.3 ps from APB to core and by 53.3 ps from core to APB at FF.
+A timing ECO stage now runs between detailed routing and the filler cells (``tools/top/routed_eco.tcl``). It reads the constraints again with the port budgets on the built tree, repairs setup and hold on extracted parasitics with margins of 5 ps, routes the changed nets and extracts again. Its own extraction read -8.6 ps before and +9.0 ps after. The final report reads +7.0 ps setup at SS, +5.9 ps hold at FF and +9.3 ps hold at SS, with no router violation. Capture mode on that layout met hold by 83.3 ps from APB to core and by 53.3 ps from core to APB at FF.
 
 Second whole sign-off
 ---------------------
