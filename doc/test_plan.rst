@@ -95,7 +95,7 @@ Project checks
      - passes at both routed levels
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
-     - built (``make flat-timing``). Passes on the routed levels: func hold +3.2 ps and shift hold +1.7 ps at FF, func setup +18.0 ps at SS
+     - built (``make flat-timing``). On the sign-off runs of commits c224954 and c61d2b1, paths between registers meet (hold +9.4 ps at FF) and func setup meets by 20.4 ps at SS. Hold from ``out_ready`` into the skid misses by 9.8 ps in func and 2.0 ps in shift at FF, listed in the pending list
    * - capture timing
      - Times capture mode (``test_mode`` = 1, ``scan_en`` = 0) at both corners, including the paths between the APB and core domains.
      - built. Runs at every stage from the clock tree on. On the routed top it meets hold by 83.3 ps from APB to core and 53.3 ps from core to APB at FF (run record Top clock tree and routing, R17)

@@ -163,3 +163,63 @@ A whole run on the layout of commit a37eb19, with the slice's recorded run, pass
 The drop on VSS is worst at the four slices, 12.3 to 12.7 mV, against 6.5 to 6.9 mV on VDD at the same load (233 mW). The drop is read at one point of each slice, its centre, and there a VDD strap of M7 crosses the slice while the nearest VSS strap is 10.2 um away. The band's own cells drop up to 10.2 mV on VDD and 10.4 mV on VSS, at the bitmap banks and the schema store in the west of the band, and 3 to 6 mV elsewhere. These figures rest on the typical-only SRAM views and are estimates.
 
 That run, like the first, took the workload's power as the average over the whole test. Rows stream for only a third of it, so the configurations of both levels now count power and IR from ``workload_start_ns`` to ``workload_end_ns`` (run record Power of each slice copy). On the slice this raised the power from 48.8 to 88.8 mW and the drop from 0.53% to 0.72% of the supply, still under its 0.8%.
+
+Denser M7 landings and the final run
+------------------------------------
+
+With the power window in place, the top's IR run would carry each slice at 88.8 mW. Two changes went into the layout before the final run.
+
+- The M7 straps over the slices now alternate VDD and VSS every 5.112 um, one twelfth of the slice pitch for each rail, in place of one sixth. Every copy still sees its landings at the same points, and the slice's feed points follow. The slice's own drop fell from 0.715% to 0.597%, and the top's global route left 44 gcell edges over the adjusted capacity, against 101.
+- The first whole run on that layout missed shift-mode hold by 0.8 ps at FF, from ``apb_paddr[8]`` to ``u_apb.request_entry[5]`` (3 endpoints), because the flow timed the APB inputs only on their own clock. The flow's constraints now time them on ``scan_clk`` too, like the APB outputs, and the rebuilt top reads +8.2 ps setup and +9.4 ps hold.
+
+The whole run on commit c61d2b1, with ``--record``, passed every check except ``ir``, which the pending list carries. Its setup slack is +4.1 ps and its hold slack +6.3 ps over both modes and all corners:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 434 s
+   PASS  lvs          7 of 7 items passed, 749 s
+   PASS  power        4 of 4 items passed, 830 s
+   PASS  routing      6 of 6 items passed, 952 s
+   PASS  gatesim      24 of 24 items passed, 1079 s
+   OPEN  ir           0 of 2 items passed, 1163 s
+           fail drop/VDD: 2.2346 % (at most 1.6), 15.6 mV at u_slice1 (189.132, 160.653)
+           fail drop/VSS: 2.1991 % (at most 1.6), 15.4 mV at u_slice1 (189.126, 159.981)
+   PASS  mutants      2 of 2 items passed, 2144 s
+   PASS  clocks       13 of 13 items passed, 2258 s
+   PASS  sdc          22 of 22 items passed, 2260 s
+   PASS  drc          3 of 3 items passed, 2411 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN scupper_ctu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The IR run carries 437 mW: the top's own 82 mW over the window and each slice's 88.8 mW. The worst-drop instances (``make worst-drop``) are the four slices and then the clock leaves of the stream input registers along the south edge:
+
+.. code-block:: text
+
+   VDD: 210065 supply pins, worst 15.64 mV (2.235%) at u_slice1
+          15.64    189.13    160.65  u_slice1
+          15.32     66.44    160.65  u_slice0
+          14.92    311.82    160.65  u_slice2
+          13.00    434.51    160.65  u_slice3
+          12.39    170.53      3.51  clkbuf_leaf_11__019643_
+   VSS: 210065 supply pins, worst 15.39 mV (2.199%) at u_slice1
+          15.39    189.13    159.98  u_slice1
+          11.92    146.72      3.78  clkbuf_0__019643_
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - layout and load
+     - slices, VDD / VSS (mV)
+     - band, worst (mV)
+     - verdict
+   * - M7 every 20.448 um, whole-run average (233 mW)
+     - 6.9 / 12.7
+     - 10.2 / 10.4
+     - 1.81%, fail
+   * - M7 every 10.224 um, streaming window (437 mW)
+     - 15.6 / 15.4
+     - 12.4 / 11.9
+     - 2.23%, open
+
+The drop at the slices is read at the one point where each slice's current enters the top's grid, in the middle of its M6 pins. With one landing of each rail 2.6 um from that point, the two rails now read alike. The band's worst cells stand along the south edge, about 20 um below the first row of bumps, where the stream input registers and their clock leaves are dense. Closing 1.6% needs about 30% less drop at the slices and 10% less at the south edge, from more metal or vias between the bumps and M7, or from more bumps than the plan's 50 um checkerboard. That is not done. The figures rest on the typical-only SRAM views and are estimates.
