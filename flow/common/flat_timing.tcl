@@ -29,21 +29,37 @@ proc read_parasitics {} {
 read_parasitics
 
 # Read the top's constraints in this mode
-# The port budgets are placed at the mean clock arrival, which needs the
-# parasitics. The SPEF is read again afterwards because set_load in the
-# constraints leaves the annotated nets timed wrongly until it is.
+# The fabric's budgets hold at the top's pins, so they count from the
+# registers that the top's own sign-off chose, not from a mean that takes
+# in the slices' registers (16 ps earlier at FF). A run-time copy of the
+# constraints takes those reference pins from the top-alone session. The
+# SPEF is read again afterwards because set_load in the constraints leaves
+# the annotated nets timed wrongly until it is.
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set handle [open $::env(FLAT_SDC)]
+set constraints [read $handle]
+close $handle
+set helper {source /opt/signoff/sdc.tcl}
+if {[string first $helper $constraints] < 0} {
+  utl::error FLW 997 "flat timing: the constraints do not source the budget helper"
+}
+set constraints [string map [list $helper "$helper\nsource $::env(FLAT_REFERENCE)"] $constraints]
+set sdc_copy [file rootname $report_file].sdc
+set handle [open $sdc_copy w]
+puts -nonewline $handle $constraints
+close $handle
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 read_parasitics
 report_parasitic_annotation -report_unannotated
 
-# Print the mean clock arrival that the port budgets count from
-# Flat, the mean takes in the slices' registers, which the top alone does not.
+# Print the mean clock arrival of all registers
+# Flat, the mean takes in the slices' registers, which the budgets no
+# longer follow.
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   if {![catch {mean_clock_arrival $name} mean]} {
