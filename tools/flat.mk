@@ -22,10 +22,30 @@ $(FLAT_OUT)/liberty/%.lib: $(FLAT_KIT_LIBS)/%.lib
 	@mkdir -p $(@D)
 	sed '/^ *when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
+# Slice timing view of each corner
+flat_slice_lib_SS = $(SLICE_LIB_SLOW)
+flat_slice_lib_FF = $(SLICE_LIB_FAST)
+FLAT_TOP_DB ?= build/scupper_ctu/results/6_final.odb
+
 # One session a mode and corner
 # Each session loads a single corner, so that no generated clock mixes corners.
+# A session of the top alone first finds the registers that its port budgets
+# count from, which the flat session then uses.
 define flat_session
-$(FLAT_OUT)/$(1)_$(2).log: flow/common/flat_timing.tcl constraints/scupper_ctu.sdc \
+$(FLAT_OUT)/$(1)_$(2).reference.tcl: flow/common/flat_reference.tcl constraints/scupper_ctu.sdc \
+	  $(FLAT_TOP_DB) $(FLAT_TOP_FILES)/parasitics/$(2).spef $$(flat_slice_lib_$(2)) \
+	  $(foreach vt,$(FLAT_VTS),$(call flat_seq_lib,$(vt),$(2)))
+	@mkdir -p $(FLAT_OUT)
+	@echo "flat timing: $(1) at $(2), references of the top alone"
+	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_DB=$(FLAT_TOP_DB) \
+	  FLAT_LIBS='$(call flat_libs,$(2))' FLAT_SLICE_LIB=$$(flat_slice_lib_$(2)) FLAT_SDC=constraints/scupper_ctu.sdc \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_FILES)/parasitics/$(2).spef FLAT_REFERENCE=$$@.tmp \
+	  $(PNR_RUN) flow/common/flat_reference.tcl > $(FLAT_OUT)/$(1)_$(2).reference.log 2>&1 || \
+	  { tail -20 $(FLAT_OUT)/$(1)_$(2).reference.log; exit 1; }
+	grep '^flat reference: $(1)' $(FLAT_OUT)/$(1)_$(2).reference.log
+	mv $$@.tmp $$@
+
+$(FLAT_OUT)/$(1)_$(2).log: flow/common/flat_timing.tcl constraints/scupper_ctu.sdc $(FLAT_OUT)/$(1)_$(2).reference.tcl \
 	  $(FLAT_TOP_FILES)/layout/final.v $(FLAT_SLICE_FILES)/layout/final.v \
 	  $(FLAT_TOP_FILES)/parasitics/$(2).spef $(FLAT_SLICE_FILES)/parasitics/$(2).spef \
 	  $(foreach vt,$(FLAT_VTS),$(call flat_seq_lib,$(vt),$(2)))
@@ -35,7 +55,7 @@ $(FLAT_OUT)/$(1)_$(2).log: flow/common/flat_timing.tcl constraints/scupper_ctu.s
 	  FLAT_LIBS='$(call flat_libs,$(2))' FLAT_SDC=constraints/scupper_ctu.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_FILES)/layout/final.v FLAT_SLICE_NETLIST=$(FLAT_SLICE_FILES)/layout/final.v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_FILES)/parasitics/$(2).spef FLAT_SLICE_SPEF=$(FLAT_SLICE_FILES)/parasitics/$(2).spef \
-	  FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).txt \
+	  FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).txt FLAT_REFERENCE=$(FLAT_OUT)/$(1)_$(2).reference.tcl \
 	  $(PNR_RUN) flow/common/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).tmp 2>&1 || \
 	  { tail -20 $(FLAT_OUT)/$(1)_$(2).tmp; exit 1; }
 	mv $(FLAT_OUT)/$(1)_$(2).tmp $$@
