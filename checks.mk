@@ -29,11 +29,20 @@ slack-check:
 ci:
 	$(PYTHON) scripts/ci.py --log-dir $(CHECKS_OUT)/ci
 
-# Worst-drop instances of each level's whole sign-off run
-.PHONY: worst-drop
+# IR hot spots of each level's whole sign-off run
+# ir-report refreshes the committed tables and maps in runs/ir, which the run
+# records include. worst-drop lists the same instances and keeps its copy under
+# build/, so that make signoff leaves the committed files alone.
+IR_RUNS ?= build/ctu_slice/signoff_full build/scupper_ctu/signoff_full
+IR_LEFS = $(sort $(SLICE_SYNTH_LEFS) $(TOP_LAYOUT_LEFS))
+
+.PHONY: ir-report worst-drop
+ir-report:
+	$(PYTHON) scripts/ir_report.py $(IR_RUNS) --out runs/ir --generator "make ir-report" --lef $(IR_LEFS)
+
 worst-drop:
-	$(PYTHON) scripts/worst_drop.py --run build/ctu_slice/signoff_full
-	$(PYTHON) scripts/worst_drop.py --run build/scupper_ctu/signoff_full
+	$(PYTHON) scripts/ir_report.py $(IR_RUNS) --out $(CHECKS_OUT)/ir --generator "make worst-drop" \
+	  --lef $(IR_LEFS)
 
 # Whole sign-off of both levels, the slice first since the top reads its
 # verdict, then the targets that sign-off does not measure
