@@ -39,6 +39,7 @@ include tools/equivalence.mk
 include tools/simulation.mk
 include tools/flat.mk
 include tools/power.mk
+include tools/handoff.mk
 include checks.mk
 
 .PHONY: all

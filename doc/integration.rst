@@ -1,74 +1,240 @@
 SCUPPER-CTU integration notes
 =============================
 
-SCUPPER-CTU is delivered as one hard block, ``scupper_ctu``, for chip integration. It contains its four slices (``u_slice0`` to ``u_slice3``, module ``ctu_slice``), which are hardened once and placed as macros inside the top, so you handle only the top. Eight copies sit on the chip, two per HBM3 stack. The block's behaviour at its ports and registers is given in the SCUPPER-CTU interface, and its internals in the SCUPPER-CTU specification.
+SCUPPER-CTU is delivered as one hard block, ``scupper_ctu``, for chip integration. It contains its four slices (``u_slice0`` to ``u_slice3``, module ``ctu_slice``), which are hardened once and placed as macros inside the top, and 35 memory macros. You place and time only the top, and the slice views are delivered for flat timing of the hierarchy. Eight copies sit on the chip, two per HBM3 stack. The block's behaviour at its ports and registers is given in the SCUPPER-CTU interface, and its internals in the SCUPPER-CTU specification.
+
+The block is not signed off. The slice's whole sign-off run ends SIGNOFF PASS, and the top's ends SIGNOFF OPEN with its static IR drop open. The open items, with their figures and the runs that gave them, are listed at the end of this page.
 
 Outline and layers
 ------------------
 
-The outline is 501.12 x 250.56 um, with the long edges north and south (run record Top placement). It follows from the slices' outline, which is derived from their synthesized area, so the LEF view of each hand-off gives the figure that holds. The block routes signals on M1 to M7. M8 and M9 inside the outline carry its power grid only, so you must not route signals over the block.
+The outline is 501.12 x 250.56 um, with the long edges north and south. It is set by the slices' outline, which is derived from their synthesized area, so the LEF view of each hand-off gives the figure that holds. The hand-off GDS spans exactly that outline.
+
+The block routes signals on M2 to M7 and uses M8 and M9 for its power grid only. Its LEF view blocks M1 to M9 and the Vt implant layers over the whole outline, so you must not route over the block on any layer. Signals reach it only at its edge pins, and power only through its M9 supply pins.
+
+The kit has no layout for the memory macros (``fakeregfile_128x64`` and ``fakeram_256x64``), so their cells in the GDS hold no shapes. The GDS places 34 banks (8 in each slice and 2 in the top) and one schema store. You must merge the memories' own layout into these cells before the chip's DRC and LVS.
 
 Ports
 -----
 
+Coordinates are pin centres from the block's south-west corner. The south pins are 0.024 x 0.24 um on M5, and the west pins 0.24 x 0.032 um on M6.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 10 58
+   :widths: 16 8 10 16 50
 
    * - group
      - pins
      - edge
+     - layer, pitch
      - order
    * - row stream
      - 1,083
      - south
-     - from the west end: ``in_data[0]`` to ``in_data[1023]``, ``in_slot_valid[3:0]``, ``in_tag[51:0]``, ``in_last``, ``in_valid``, ``in_ready``
+     - M5, 0.192 um
+     - from x = 42.492 um eastward: ``in_data[0]`` to ``in_data[1023]``, ``in_slot_valid[0]`` to ``[3]``, ``in_tag[0]`` to ``[51]``, ``in_last``, ``in_valid``, ``in_ready``
    * - core clock and reset
      - 2
      - south
-     - ``clk``, ``rst_n``, between the two streams
+     - M5, 0.192 um
+     - ``clk`` at x = 250.428 um, ``rst_n`` at x = 250.620 um
    * - column stream
      - 1,083
      - south
-     - ``out_data[0]`` to ``out_data[1023]``, ``out_slot_valid[3:0]``, ``out_tag[51:0]``, ``out_last``, ``out_valid``, ``out_ready``
+     - M5, 0.192 um
+     - ``out_data[0]`` to ``out_data[1023]``, ``out_slot_valid[0]`` to ``[3]``, ``out_tag[0]`` to ``[51]``, ``out_last``, ``out_valid``, ``out_ready`` at x = 458.556 um
    * - APB
      - 83
      - west
-     - southern part: ``pclk``, ``presetn``, ``apb_*``
+     - M6, 0.512 um
+     - from y = 2.064 um northward: ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
    * - test
      - 51
      - west
-     - northern part: ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - M6, 0.512 um
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[23]``, ``scan_out[0]`` to ``[23]``, the last at y = 70.160 um
+   * - supply
+     - 2
+     - top face
+     - M9
+     - ``VDD`` and ``VSS``, 96 straps each, 1.6 um wide, upright from y = 1.071 to 249.489 um
 
-The 2,168 south-edge pins stand on M5 at 0.192 um from x = 42.49 to 458.56 um, in the fabric's pin order. Vectors run from bit 0 upward, west to east. The 134 west-edge pins stand on M6 at 0.512 um.
+The 2,168 south pins follow the fabric's pin order.
+
+Power
+-----
+
+The supply pins are the block's own M9 straps. VDD straps are centred at x = 4.68 + 5.2k um and VSS straps at x = 2.08 + 5.2k um (k = 0 to 95). The block's M9 and M8 mesh carries the current down to M7 and into the slices, so the chip needs no grid of its own over the block.
+
+The block's IR figures assume bumps on one 50 um grid centred on the outline, 10 columns by 5 rows, with VDD and VSS alternating in a checkerboard. That is 50 bumps, 25 on each rail. Each bump lands on the M9 straps of its rail under a 16 um pad. The bump in column c and row r (both from 0 at the south-west) stands at x = 25.56 + 50c um and y = 25.28 + 50r um, and it is VDD when c + r is even.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 8 8 8 8 8 8 8 8
+
+   * - y (um)
+     - 25.56
+     - 75.56
+     - 125.56
+     - 175.56
+     - 225.56
+     - 275.56
+     - 325.56
+     - 375.56
+     - 425.56
+     - 475.56
+   * - 225.28
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 175.28
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 125.28
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75.28
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25.28
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run (commit c61d2b1) carries 437 mW over the workload's streaming window, the top's own logic and all four slices together, and reads 2.23% on VDD and 2.20% on VSS. That is over the top's share and is open. The slice's run (commit c224954) reads 0.597% on VSS at 88.8 mW. These power and drop figures rest on the typical-only memory views and are estimates.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 14 14 58
 
    * - port
+     - clock
      - frequency
      - notes
    * - ``clk``
+     - ``clk``
      - 1.4 GHz
-     - core clock, SS 0.63 V 100 C
+     - core clock, timed at SS 0.63 V 100 C with hold at FF
    * - ``pclk``
+     - ``apb_clk``
      - 100 MHz
      - APB clock, asynchronous to ``clk``
    * - ``scan_clk``
+     - ``scan_clk``
      - 100 MHz
-     - scan shift clock, used only while ``test_mode`` is 1
+     - scan clock, used only while ``test_mode`` is 1
    * - ``rst_n``
-     - 
-     - core reset, active low, asserted asynchronously, held low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles
+     -
+     -
+     - core reset, active low, asserted asynchronously
    * - ``presetn``
-     - 
-     - APB reset, active low, asserted asynchronously, held low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles
+     -
+     -
+     - APB reset, active low, asserted asynchronously
 
-Both clocks must run while either reset is held. Tie ``test_mode`` and ``scan_en`` low in functional use. The block synchronizes each reset's release itself, so you can drive both resets from any source. Note that ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. A consumer on the column stream must accept ``out_valid`` falling without a transfer at that moment. The arcs from ``rst_n`` and ``presetn`` to those outputs are asynchronous and bounded inside the block.
+Uncertainty is 20 ps for setup and 8 ps for hold on every clock, with 5% OCV on cells and wires.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[31].row_bits[25]`` for ``clk``, ``u_apb.config_mode`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[23].row_bits[0]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - Liberty view, min to max (ps)
+     - reference register, early to late (ps)
+   * - ``clk``
+     - SS
+     - 544.6 to 639.6
+     - 598.7 to 689.6
+   * - ``clk``
+     - TT
+     - 425.3 to 504.9
+     - 466.1 to 535.2
+   * - ``clk``
+     - FF
+     - 358.6 to 429.2
+     - 391.9 to 448.5
+   * - ``pclk``
+     - SS
+     - 204.1 to 215.9
+     - 206.7 to 241.7
+   * - ``pclk``
+     - TT
+     - 155.9 to 165.0
+     - 157.4 to 182.9
+   * - ``pclk``
+     - FF
+     - 128.4 to 136.4
+     - 129.4 to 149.9
+   * - ``scan_clk``
+     - SS
+     - no view in shift
+     - 535.0 to 621.3
+   * - ``scan_clk``
+     - TT
+     - no view in shift
+     - 412.1 to 476.6
+   * - ``scan_clk``
+     - FF
+     - no view in shift
+     - 343.4 to 396.0
+
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit 6bd7347. Sign-off's own mean arrival over all the top's registers (commit c61d2b1) is 665.5, 521.1 and 439.6 ps for ``clk`` at SS, TT and FF, 224.7, 171.1 and 140.8 ps for ``pclk``, and 587.8, 454.3 and 379.6 ps for ``scan_clk``.
+
+Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
+
+Resets
+~~~~~~
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles. Both clocks must run while either reset is held. The resets need no order. The block synchronizes each reset's release in its own domain, so you can drive both from any source and release them in either order.
+
+``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. A consumer on the column stream must accept ``out_valid`` falling without a transfer at that moment. The constraints give these arcs one clock period less the output budget, 429 ps from ``rst_n`` and 5 ns from ``presetn``.
 
 A reset of one domain alone is allowed. A core reset loses the blocks in flight, clears the active configuration and makes APB accesses to ``COMMIT``, ``STATUS`` and ``SCHEMA`` end with ``apb_pslverr``, while the schema store keeps its contents. Such accesses keep failing for about two ``pclk`` cycles after ``rst_n`` rises, so wait that long before your first access. An APB reset clears ``CONFIG`` and leaves the core's traffic running. A schema write or commit that the reset cuts off can still take effect, so read the entry or ``STATUS`` back afterwards.
 
@@ -79,7 +245,7 @@ After power-up, bring the block up as follows.
 
 1. Start ``clk`` and ``pclk``, hold ``rst_n`` and ``presetn`` low for their minimum lengths, then release them.
 2. Read ``ID`` and check bits 31 to 8 (0x5CC7A0). Bits 3 to 0 give the lane count L, which sets how many fields a word can hold at full rate.
-3. Write every entry of the schema bank that you will use (entries 0 to 127 for bank 0, 128 to 255 for bank 1). Write each entry in two halves, lower half first: the lower half goes to 0x800 + 8e and the upper half to 0x804 + 8e, and only the upper-half write stores the entry. The store is not cleared by reset, so an entry that you skip holds unknown data.
+3. Write every entry of the schema bank that you will use (entries 0 to 127 for bank 0, 128 to 255 for bank 1). Write each entry in two halves, lower half first. The lower half goes to 0x800 + 8e and the upper half to 0x804 + 8e, and only the upper-half write stores the entry. The store is not cleared by reset, so an entry that you skip holds unknown data.
 4. Write ``CONFIG`` with the mode (bit 0) and the bank (bit 1).
 5. Write 1 to ``COMMIT``.
 6. Poll ``STATUS`` until ``commit_busy`` is 0 and ``configured`` is 1. ``in_ready`` then rises, and the first row or beat taken is row 0 of block 0.
@@ -108,43 +274,166 @@ Timing at the ports
      - 5 ns
      - 5 ns
      - func
-   * - every port
+   * - every data, stream, APB and reset port
      - ``scan_clk``
      - 3 ns
      - 3 ns
      - shift
 
-The delays are the time used outside the block, counted from the mean clock arrival at the block's port registers. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
+The delays are the time used outside the block, counted from the reference register's arrival above. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
 
-The ``clk`` pin's insertion delay to the port registers is in the Liberty view. The chip's clock tree must balance the block's ``clk`` pin against the fabric's registers with it, or the stream budgets lose the difference.
+``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock, which the top meets with 430.9 ps to spare at SS in the hand-off read-back. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
 
-Power
------
+Modes and test
+--------------
 
-The block is fed through bumps on one 50 um grid over its whole outline, VDD and VSS alternating in a checkerboard, 50 bumps in all (25 VDD and 25 VSS). Each bump lands on the block's M9 under a 16 um pad. The block's own M9 and M8 mesh carries the current down to M7 and the slices, so the chip needs no grid of its own over the block. The block's static IR budget (3% per rail at 1.25 times its power-virus power) counts from its bumps. Drop in the package and above the bumps is outside it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - hold
+   * - func
+     - 0
+     - 0
+     - ``scan_clk`` low. ``scan_out`` stays low.
+   * - shift
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` low, ``rst_n`` and ``presetn`` steady. Every scan flop shifts on ``scan_clk``.
+   * - capture
+     - 1
+     - 0
+     - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
+
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout (commit c61d2b1) meets hold by 65.0 ps from the APB domain to the core and by 83.9 ps from the core to the APB domain at FF.
+
+In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
+
+The block has 24 scan chains, which cover every flip-flop except those of the reset synchronizers, which need an asynchronous clear. Every scan flop passes the chain on its inverted output, so a chain of odd length returns its data inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 25 25
+
+   * - chains
+     - ports
+     - flip-flops
+     - contents
+   * - 0 to 15
+     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 2,452 or 2,453 (every fourth 2,453)
+     - slice s holds chains 4s to 4s+3
+   * - 16 to 23
+     - ``scan_in[16]`` to ``[23]``, ``scan_out[16]`` to ``[23]``
+     - 2,412 or 2,413 (chains 16 and 20 hold 2,412)
+     - the top's own 19,297 flip-flops
+
+At the 100 MHz shift clock a full load of 2,453 bits takes 24.5 us.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. They are generated, never committed.
+``make handoff`` writes the views of both levels from their final routed databases, into ``build/handoff/scupper_ctu`` and ``build/handoff/ctu_slice``. It depends on the final layout stages and reruns a view only when the content of its inputs changes. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 18 62
 
    * - view
+     - corners
      - content
    * - GDS
-     - the top's layout with the four slices merged in
+     -
+     - the final layout, with the slices merged into the top's GDS and empty memory cells
    * - LEF
-     - outline, pins, obstructions on M1 to M7 and the M8 and M9 power grid
+     -
+     - outline, signal and supply pins, and blockages over the whole outline on every layer in use
    * - Liberty
-     - timing model of the top at the slow and fast corners
+     - SS, TT, FF
+     - timing model in func, one corner per file, each written with only its corner loaded and without the port drivers
    * - netlist
-     - the top's routed netlist, with the slices' netlists
+     -
+     - the final Verilog netlist, with the slices and memories as cells and no physical-only cells
    * - SPEF
-     - the top's parasitics at each corner, with each slice's own
+     - SS, TT, FF
+     - the level's own routed wires, without those inside the slices
    * - SDC
-     - the block's constraints for the func and shift modes
+     - func, shift
+     - the constraints of each mode, as the timer holds them, with drivers, loads and derates, in ps and fF
+   * - manifest
+     -
+     - each file with its size and SHA-256, the commit and state of the checkout, the source database, and the level's last sign-off verdict
 
-The views are not built yet. The table of runs records the first build that produces them and whether that build was signed off.
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view carries the 5% OCV and the memories' 10% derate inside its arcs. The views model func only, so time shift with the netlist, the SPEF and the shift SDC.
+
+The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (213.7 pF on the top against 234.0 pF here, and 125.0 pF on the slice against 134.7 pF).
+
+To time the hierarchy flat, link the top's netlist with the slice's netlist and read each copy's parasitics from the slice's SPEF with ``read_spef -path u_sliceN``. To time the block as a cell, use the top's Liberty and LEF views.
+
+Read-back
+---------
+
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit 6bd7347, with the hand-off scripts themselves not yet committed. Every layout stage was up to date against that checkout, and the GDS of each level has the same SHA-256 as the GDS that its last sign-off run judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - read
+     - result
+   * - each GDS in KLayout
+     - ``ctu_slice`` is the only top cell, with 197 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 237 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
+   * - top netlist, slice LEF and Liberty, top SPEF, func SDC, all corners
+     - linked with 78,519 instances. Setup +9.6 ps at SS and hold +9.4 ps at FF over all paths, and +9.7 ps and +11.6 ps over the port paths.
+   * - the same with the shift SDC
+     - setup +3,415.6 ps at SS and hold +5.6 ps at FF
+   * - slice netlist, SPEF and SDC
+     - setup +15.2 ps at SS and hold +11.1 ps at FF in func, hold +11.1 ps at FF in shift
+   * - top LEF and Liberty alone, in a wrapper of the same ports, one corner a session
+     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +11.2 ps at SS and hold by +6.7 ps at FF (TT +106.8 and +17.3 ps).
+   * - slice LEF and Liberty alone
+     - 582 pins, as many as the netlist's port bits. Port paths meet setup by +19.4 ps at SS and hold by +13.7 ps at FF.
+
+The models agree with the netlists on the same port paths within 5 ps. The top's model is 4.9 ps more pessimistic in hold at FF, and the slice's model is 2.6 ps more optimistic. Sign-off extracts and times with its own tools, and its figures for the same top are tighter by up to 5.5 ps of setup and 3.1 ps of hold (setup +4.1 ps at SS, hold +6.3 ps at FF), so allow for that difference. Nine drivers of the top read no parasitics. They are carry outputs of full-adder cells whose nets have no load and no wire.
+
+Estimates
+---------
+
+The memory macros have typical Liberty views only. They are timed at every corner with a 10% derate, and every figure that rests on them is an estimate. That covers the timing through the banks, the bitmap store and the schema store in every view and every figure above, the hold delay at the memory inputs at FF, and the power and IR drop figures, which take 2.6 mW for each two-port macro and 1.8 mW for the schema store.
+
+Open and listed items
+---------------------
+
+The top's IR and flat timing items are being worked on. Their figures stand as of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - item
+     - figure
+     - run
+   * - top's static IR drop, open in sign-off
+     - 2.23% on VDD and 2.20% on VSS (15.6 and 15.4 mV) against 1.6%, at 437 mW. The slices read 13.0 to 15.6 mV where their current enters the top's grid, and the band up to 12.4 mV along the south edge. Estimate.
+     - top sign-off, commit c61d2b1
+   * - flat hold at the top's ports
+     - misses at FF by 9.8 ps in func (34 endpoints) and 2.0 ps in shift (4 endpoints), every one from ``out_ready`` to ``u_skid`` registers. Paths between registers meet (+9.4 ps).
+     - ``make flat-timing`` on the layouts of commits c224954 and c61d2b1
+   * - top's sign-off verdict
+     - SIGNOFF OPEN, 28 checks pass and ``ir`` is open
+     - commit c61d2b1
+   * - slice's sign-off verdict
+     - SIGNOFF PASS, setup +30.4 ps at SS, hold +11.4 ps at FF, IR 0.597%
+     - commit c224954
+   * - top's cell count
+     - 78,512 routed and 50,426 synthesized, above the plan's 30,000 for the top's own logic
+     - top sign-off, commit c61d2b1
+   * - memory layout
+     - the memory cells in the GDS are empty, because the kit has none
+     - hand-off build, commit 6bd7347
+   * - reset and scan arcs in the Liberty views
+     - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
+     - hand-off build, commit 6bd7347
