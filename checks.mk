@@ -44,10 +44,41 @@ worst-drop:
 	$(PYTHON) scripts/ir_report.py $(IR_RUNS) --out $(CHECKS_OUT)/ir --generator "make worst-drop" \
 	  --lef $(IR_LEFS)
 
+# Top's drop with each slice fed at its landings
+# The grid analysis takes a hardened block's whole current in at the centre
+# of each of its pin shapes, one column of nodes down the slice's middle. This
+# check draws each landing's share of the slice's current, as the slice's own
+# run draws it, and solves the top's grid in the open layout tool, the one
+# that the sign-off runs. The centre mode repeats the sign-off's feed, so that
+# the two solutions can be compared.
+IR_FEED_OUT := $(CHECKS_OUT)/ir_feed
+IR_FEED_TOP_RUN ?= build/scupper_ctu/signoff_full
+IR_FEED_SLICE_RUN ?= build/ctu_slice/signoff_full
+IR_FEED_SOLVER ?= openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: ir-feed
+ir-feed:
+	@rm -rf $(IR_FEED_OUT) && mkdir -p $(IR_FEED_OUT)
+	$(PYTHON) scripts/ir_feed_inputs.py --top-run $(IR_FEED_TOP_RUN) --slice-run $(IR_FEED_SLICE_RUN) \
+	  --top-sources signoff/scupper_ctu.power.toml --slice-sources signoff/ctu_slice.power.toml \
+	  --limits signoff/scupper_ctu.limits.toml signoff/ctu_slice.limits.toml --out $(IR_FEED_OUT)/inputs
+	@pids=""; for run in centre_VDD centre_VSS landings_VDD landings_VSS; do \
+	  echo "ir-feed: solving $$run"; \
+	  env IR_FEED_DIR=$(CURDIR)/$(IR_FEED_OUT)/inputs IR_FEED_MODE=$${run%_*} IR_FEED_NET=$${run#*_} \
+	    IR_FEED_STEM=$(CURDIR)/$(IR_FEED_OUT)/$$run IR_FEED_DB=$(IR_FEED_TOP_RUN)/layout/final.odb \
+	    SLICE_MASTER=ctu_slice $(IR_FEED_SOLVER) flow/scupper_ctu/ir_feed.tcl > $(IR_FEED_OUT)/$$run.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in centre_VDD centre_VSS landings_VDD landings_VSS; do \
+	  grep -q '^ir feed: wrote' $(IR_FEED_OUT)/$$run.log || { tail -5 $(IR_FEED_OUT)/$$run.log; status=1; }; \
+	done; exit $$status
+	$(PYTHON) scripts/ir_feed_report.py --dir $(IR_FEED_OUT) --limits signoff/scupper_ctu.limits.toml
+
 # Whole sign-off of both levels, the slice first since the top reads its
 # verdict, then the targets that sign-off does not measure
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory targets flat-timing worst-drop slice-copy-power
+	$(MAKE) --no-print-directory targets flat-timing worst-drop ir-feed slice-copy-power
