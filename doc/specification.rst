@@ -401,6 +401,10 @@ Over the slices, the M7 straps are 0.544 um wide and alternate VDD and VSS 5.112
 
 The pitch also keeps the slice's share. With a landing every 50 um, the design review estimated the drop along the slice's M6 straps between two landings at 0.88% (finding R11), over the slice's whole 0.8%. Drop along a uniformly loaded strap fed at both ends grows with the square of the span, so 10.224 um gives about 0.88% x (10.224 / 50)² = 0.04%. That leaves about 0.76% for the vias, the M5 straps and the M1 and M2 rails. These are estimates, resting on the typical-only SRAM power.
 
+Over the band, M1 and M2 rails follow the rows, M5 straps 0.12 um wide give each rail one every 2.7 um, and M6 straps 0.288 um wide give each rail one every 5.4 um, below the M7 straps. The band's south edge lies 21 um or more from the nearest bump row and holds the stream's pin registers, so its drop is the band's worst. With the M5 straps at 5.4 um a rail, the worst band pin read 12.4 mV on VDD and 11.9 mV on VSS, against 11.2 mV for 1.6%. About 7.0 mV (VDD) and 5.6 mV (VSS) of that lay in the M8 and M9 mesh between the bumps and the pin, which the bump plan sets. Most of the rest lay below M6, in the single-cut via stacks from the M2 rails to M5 and along the rails to them. Halving the M5 pitch doubles those stacks and halves the rails' run, and took the worst band pin to 10.0 mV on VDD and 9.9 mV on VSS (run record Top IR drop).
+
+The slices' share is judged at their landings. Sign-off's grid analysis takes a hardened block's whole current in at the middle of each of its pin shapes, which for a slice is one column of 32 nodes per rail down its centre, so it reads the top's drop there at about 15.3 mV. The slice draws its current along its M6 straps from every landing, so the project's check ``make ir-feed`` draws each landing's share, as the slice's own run draws it, and judges the landings and the band against the top's 1.6%.
+
 Slice grid
 ~~~~~~~~~~
 

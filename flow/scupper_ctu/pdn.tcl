@@ -45,11 +45,14 @@ utl::info FLW 931 [format "pdn: M7 straps %.3f um wide, %.3f um between VDD and 
 
 # Mesh over the whole top
 # M8 and M9 carry power only, so they are as dense as their wide-metal
-# spacing allows. M1 to M6 serve the band's rows and macros.
+# spacing allows. M1 to M6 serve the band's rows and macros. The M5 straps
+# give each rail one every 2.7 um, because the single-cut stacks from the
+# M2 rails and the rails' own run to them held a third of the drop under
+# the band's south edge at 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
