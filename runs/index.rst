@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the slow corner (setup) and the fast corner (hold), with 5% OCV and 20 ps of setup uncertainty. Placed figures use placement parasitics and ideal clocks. The banks and stores have typical-only views with a 10% derate, so every figure that rests on them is an estimate.
+Each row is one run of the flow that decided something. Timing is at the slow corner (setup) and the fast corner (hold), with 5% OCV and 20 ps of setup uncertainty. Placed figures use placement parasitics and ideal clocks. The banks and stores have typical-only views with a 10% derate, so every figure that rests on them is an estimate. The overflow column counts the gcell edges whose routed demand exceeds the adjusted capacity, the tracks that are left once the global router's reserve on each layer is taken off, after the repairs of the global routing step. It does not count edges over their physical tracks: the router's final report for every top route in the table states that each such edge still has free tracks (excerpt in the tools' logs), and the detailed router then finishes without a violation.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 44 edges of one track
      - 0
      - 12,886
+   * - top, M5 every 2.7 um
+     - a4e0c8f
+     - final, extracted
+     - +3.8
+     - 0
+     - +5.5
+     - 182 edges of one track
+     - 0
+     - 13,360
 
 Records
 -------
@@ -102,3 +111,4 @@ Records
    slice_route
    top_route
    slice_copy_power
+   top_ir
