@@ -12,6 +12,12 @@ ALL_TARGETS :=
 # Synthesis, layout and simulation commands
 include tools/tools.mk
 
+# Whole sign-off runs
+# Their parallel jobs leave the layouts alone, so they may differ from the
+# flow's fixed thread count. SIGNOFF_RECORD=--record writes runs/signoff.csv.
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
+SIGNOFF_RECORD ?=
+
 # Pictures come from the open layout viewer, reduced to 16 colours to keep
 # the committed copies small
 LAYOUT_VIEWER ?= openroad -no_init -exit

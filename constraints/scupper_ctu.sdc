@@ -35,9 +35,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   # Functional mode: the scan enables are off.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: the tester holds scan_clk low. The clock muxes map to
-  # an OA222 whose consensus term leaves the idle leg's arc live under
-  # test_mode alone, so the idle clock is held too.
+  # Functional mode: the tester holds scan_clk low, so that no arc of the
+  # idle clock reaches either tree.
   set_case_analysis 0 [get_ports scan_clk]
 }
 if {$mode in {shift capture}} {

@@ -12,8 +12,9 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/ctu_slice/layer_rc.tcl
 # which is the typical corner's limit, so typical keeps a margin. Skew stays
 # within 30 ps, because the port registers must stay close to the mean
 # arrival that the port budgets count from.
+include $(PROJECT_ROOT)/tools/cts.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-	-root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30
+	-root_buf BUFx16f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ctu_slice/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ctu_slice/post_cts.tcl
 export SLICE_SDC_FILE = $(PROJECT_ROOT)/constraints/ctu_slice.sdc

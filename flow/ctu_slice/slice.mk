@@ -109,7 +109,7 @@ slice-place: slice-floorplan
 include tools/ctu_slice.mk
 SLICE_CTS_FLOW = $(SLICE_FLOW) $(SLICE_PNR_SETTINGS) DESIGN_CONFIG=$(CURDIR)/flow/ctu_slice/cts.mk
 SLICE_ROUTE_FLOW = $(SLICE_FLOW) $(SLICE_PNR_SETTINGS) DESIGN_CONFIG=$(CURDIR)/flow/ctu_slice/route.mk
-SLICE_CTS_SETTINGS = $(SLICE_SETTINGS) flow/ctu_slice/cts.mk flow/ctu_slice/layer_rc.tcl flow/ctu_slice/padding.tcl \
+SLICE_CTS_SETTINGS = $(SLICE_SETTINGS) flow/ctu_slice/cts.mk tools/cts.mk flow/ctu_slice/layer_rc.tcl flow/ctu_slice/padding.tcl \
 	tools/ctu_slice.mk
 SLICE_ROUTE_SETTINGS = $(SLICE_CTS_SETTINGS) flow/ctu_slice/route.mk flow/ctu_slice/pre_global_route.tcl
 SLICE_REPORTS := $(SLICE_BUILD)/reports
@@ -238,4 +238,4 @@ SLICE_SIGNOFF_OUT ?= $(SLICE_BUILD)/signoff_full
 
 .PHONY: slice-signoff
 slice-signoff: slice-final slice-power-sources
-	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SLICE_SIGNOFF_OUT)
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SLICE_SIGNOFF_OUT)

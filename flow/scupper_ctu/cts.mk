@@ -9,8 +9,9 @@ include $(PROJECT_ROOT)/flow/scupper_ctu/config.mk
 # slices stay on the tree, which is balanced against the insertion delay that
 # their timing views give. The memories are taken off before the tree and
 # hung on the register tree after it.
+include $(PROJECT_ROOT)/tools/cts.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-	-root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30
+	-root_buf BUFx16f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/post_cts.tcl
 

@@ -131,7 +131,7 @@ top-place: top-floorplan
 # ones, so that a change to routing does not redo the tree.
 TOP_CTS_FLOW = $(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/scupper_ctu/cts.mk
 TOP_ROUTE_FLOW = $(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/scupper_ctu/route.mk
-TOP_CTS_SETTINGS = $(TOP_SETTINGS) flow/scupper_ctu/cts.mk
+TOP_CTS_SETTINGS = $(TOP_SETTINGS) flow/scupper_ctu/cts.mk tools/cts.mk
 TOP_ROUTE_SETTINGS = $(TOP_CTS_SETTINGS) flow/scupper_ctu/route.mk flow/scupper_ctu/pre_global_route.tcl
 TOP_REPORT = $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 TOP_CAPTURE = $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/capture_timing.tcl
@@ -259,7 +259,7 @@ top-signoff: top-final top-power-sources
 	    design.json rtl tb tests/cases $(TOP_SDC) $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) \
 	    $(TOP_SLICE_VIEWS) $(SLICE_GDS) $(SLICE_SIGNOFF_OUT)/report.json \
 	  --outputs $(TOP_SIGNOFF_OUT)/report.json -- \
-	  "signoff run $(TOP_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(TOP_SIGNOFF_OUT) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
+	  "signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
 	   status=\$$?; grep -h 'FAIL\|OPEN\|PASS\|ERROR' $(TOP_BUILD)/logs/signoff.log | tail -40; exit \$$status"
 
 ALL_TARGETS += top-place
