@@ -1,7 +1,7 @@
 SCUPPER-CTU design review
 =========================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below was shown with a concrete case worked through the plan, and the plan was fixed before the RTL was written. Findings R1 to R12 come from the first review. R13 to R18 come from a second reading of the fixed plan against the interface, and R19 and R20 from a check of the floorplan and output figures while the specification was written. The fixes stand in the SCUPPER-CTU specification and the SCUPPER-CTU interface.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below was shown with a concrete case worked through the plan, and the plan was fixed before the RTL was written. Findings R1 to R12 come from the first review. R13 to R18 come from a second reading of the fixed plan against the interface, and R19 and R20 from a check of the floorplan and output figures while the specification was written. R21 to R26 come from a review of the changed power grid plan (denser M5 straps over the band, and the top's drop at the slices judged at their landings), and R27 to R30 from a review of a shorter clock tree for the top, each from the requirements and the changed plan alone. The shorter tree was not kept, so its findings that concern only its branch to the slices are left out, and R27 to R30 are those that hold for the kept tree too. The fixes stand in the SCUPPER-CTU specification and the SCUPPER-CTU interface.
 
 Runs named ``test=...`` are runs of the top-level testbench, and every one of them passes on the RTL (commit 75d415c). The SCUPPER-CTU test plan gives the state of each run and script. A finding whose run has not been made is not covered until it is.
 
@@ -114,3 +114,53 @@ Runs named ``test=...`` are runs of the top-level testbench, and every one of th
      - R12's count of at most 45 bitmaps assumes that only columns with a field are nullable. The nullable mask may name all 64 columns, so slot 0 can carry 32 bitmap beats beside slice 0's 96 chunks, 128 beats a block, and the output can be 100% full.
      - No design change. Slice 0's read stretches to at most 128 cycles, which still fits a block. The specification gives the corrected figures.
      - ``test=roundtrip`` (every byte covered, every column nullable)
+   * - R21
+     - high
+     - Sign-off reads the top's drop at the slices at 15.3 mV, 2.19%, and with the slice's 0.597% that is 2.78%, or 3.48% at 1.25 times the load, over the 3%. A project check that judges the slices at their landings must not replace the sign-off's verdict. About 4.2 mV of the 15.3 mV is the run along the slice's own M6 pins from the nearest landing to the slice's centre, which the slice's own run already counts.
+     - The top's IR row stays open in the pending list as a fault of the command, with its figures, and the project's check stands in only for the slices' nodes: the band's own cells must close under the command's figure. Giving the slice's abstract its supply pins only at the landings, as proposed, was tried on a scratch copy of the layout and rejected: the analysis ties all pin shapes of a block to one node, so the slices read 2.0 to 2.9 mV, below the 8.4 mV at the worst landing when each landing draws its share. That would hide drop.
+     - ``make ir-feed`` and the top's whole run (run record Top IR drop)
+   * - R22
+     - medium
+     - M5 straps every 2.7 um block about 17% of the M5 tracks (8.7% before), and 375 of the 2,168 stream pins stand on a strap's column (about 190 before). The routing cost was not measured.
+     - None to the plan. The top was rebuilt with the change and routed with no router violation; the global route left 182 gcell edges over the adjusted capacity, each with free tracks, against 138 before.
+     - the top's rebuild with the change (runs table, top, M5 every 2.7 um)
+   * - R23
+     - medium
+     - The band height was sized with M4 and M6 tracks that the grid's via stacks and M6 straps partly block: 26.6 free tracks per um of height, not 36.5, so the 1,024 crossing wires take 52% of the free tracks, over the plan's 40%.
+     - No change to the outline, which is frozen. The band is judged by the router's adjusted capacity, and every route of the top finishes without a violation.
+     - the top's routes (runs table)
+   * - R24
+     - low
+     - 2.7 um is 56.25 M5 tracks, so most straps stand off the M5 track grid and each blocks six tracks instead of five.
+     - No change. A build with straps every 2.736 um, each centred on a track, routed with no router violation but left 571 gcell edges over the adjusted capacity against 182 at 2.7 um, with setup +3.3 against +3.8 ps, so 2.7 um stays.
+     - the two rebuilds of the top (run record Top IR drop)
+   * - R25
+     - low
+     - The band's worst point need not be on the pin edge: its south corners are 78 um from a bump of one rail, against 56 um along the pin span.
+     - No change. Sign-off and the project's check judge every cell of the band, not only the pin edge.
+     - the top's whole run
+   * - R26
+     - low
+     - The plan did not say which supply the drop percentage is taken of. At the SS corner's 0.63 V, 1.6% is 10.08 mV, not 11.2 mV.
+     - The specification states that power and drop are taken at the typical corner, 0.7 V, as sign-off takes them.
+     - the specification, Power grid and IR
+   * - R27
+     - low
+     - The clock tree settings outside the tools' folder passed bounds on clock-pin slew and skew that only the layout tool's tree builder takes, and the constraints described the clock muxes as OA222 cells, while the RTL instantiates AO22 cells by name.
+     - The bounds stand in the tools' make include, and the comment names no cell.
+     - both levels' rebuilds from these settings
+   * - R28
+     - medium
+     - The slice port budgets (400 ps outside, 294 ps inside) leave out the 5% derates on the unshared clock paths on each side of the slice pin, about 40 ps at SS on a path from the top into a slice.
+     - No change to the shares. The top's sign-off times every path into and out of the slices with the slices' views and the derates, and the flat timing script times them through the slices' netlists, at SS and FF.
+     - the top's whole run (slack) and ``make flat-timing``
+   * - R29
+     - medium
+     - ``out_ready`` drives the clock gates of the output skid, whose clock arrives earlier than the registers' by the gate's own delay, so the pin's real setup budget is about 175 to 215 ps, not the 374 ps of the table.
+     - No change. The pin holds the top's worst setup in sign-off, which times the gate's clock as built.
+     - the top's whole run (slack, clocks)
+   * - R30
+     - low
+     - The tree is balanced at SS alone, and the slices' insertion delay scales differently from the top's tree between SS and FF, so the slices may be late at FF.
+     - No change. Hold at FF between the slices and the top is timed in the top's sign-off with the slices' FF views and in the flat timing script with their netlists.
+     - the top's whole run and ``make flat-timing``

@@ -382,6 +382,8 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. Its test mux sits at the root, in the band, and the tree climbs from there to the top's registers and to each slice's clock pin on its south edge. Inside a slice the tree is the slice's own. The top's tree must reach each slice's clock pin earlier than its own registers by the slice's insertion delay, which the slice's Liberty view states, or the slice port budgets lose that difference. Registers on port paths must stay close to the mean clock arrival, within the sign-off's port skew bar, because the port budgets count from that mean arrival.
 
+Each input's hold is set by the tree's latency, because the 5% early and late derates on the clock path to its register have no common path to credit at a port. The tree reaches the registers about 600 to 700 ps after ``clk`` at SS, which costs every stream input about 100 ps of hold. A shorter tree, with the mux beside the ``clk`` pin and a fixed branch to the slices, reached them after about 430 ps, but its hold cells along the south edge nearly doubled their power there and took the band's drop on VSS to 11.1 mV, 0.1 mV under the limit, so it was not kept (run record Top IR drop).
+
 ``pclk`` has a small tree at the west end. ``scan_clk`` reaches both domains through the roots' muxes. Flops and the clock tree use LVT cells. Clock gates are ``ICGx1_ASAP7_75t_L`` behind a wrapper, with SE tied to ``scan_en``. Near the lane crossbars and the active banks, clock buffers are spread out rather than clustered, because that is where the IR hot spots are expected.
 
 Power grid and IR
@@ -390,7 +392,7 @@ Power grid and IR
 IR budget
 ~~~~~~~~~
 
-Static IR drop must be 3% or less per rail at 1.25 times the power-virus power. Drop scales with power, so this is 3% / 1.25 = 2.4% at the workload's own power, which is how sign-off measures it. The drops of the two levels add, so the 2.4% is shared: 0.8% inside a slice, from its M6 pins, and 1.6% for the top, from the bumps to the slices' pins and to the top's cells.
+Static IR drop must be 3% or less per rail at 1.25 times the power-virus power. Drop scales with power, so this is 3% / 1.25 = 2.4% at the workload's own power, which is how sign-off measures it. Sign-off takes power and drop at the typical corner, so the percentages are of its 0.7 V supply: 1.6% is 11.2 mV and 0.8% is 5.6 mV. The drops of the two levels add, so the 2.4% is shared: 0.8% inside a slice, from its M6 pins, and 1.6% for the top, from the bumps to the slices' pins and to the top's cells.
 
 Bumps and top grid
 ~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,8 @@ Sign-off reports one pin for each slice, at its centre, at 13.0 to 15.6 mV. Its 
 
 Of 128.9 mA, 73.2 mA crosses the one column beside the centre, against 11.7 mA for each of the 11 columns if the current were spread. In the slice the current is drawn along its M6 straps by the cells below them and enters from every landing. The slice's own sign-off feeds it at exactly those 352 landings a rail, with ideal supplies, and its current file gives each landing's share (0.07 to 0.98 mA on VDD). Solved with each landing drawing that share instead, the slices read 8.4 mV on VDD and 8.5 mV on VSS at their worst landing, against 15.3 and 15.4 mV at their centres.
 
+A design review of the changed plan proposed giving the slice's abstract its supply pins only at the landings, so that the analysis itself would feed the slice there. On a scratch copy of the layout with such an abstract, the analysis tied all 352 pin shapes of each rail to the slice's one node through 1 mOhm, so the landings acted as if the slice's M6 had no resistance: the slices read 2.0 to 2.9 mV, and the band 12.0 and 11.6 mV. That is below the 8.4 mV that the worst landing reads when each landing draws its own share, so it would hide drop, and the abstract keeps its whole straps.
+
 The placement of the slices' current is a fault of the sign-off command for hardened blocks. It stays open in ``signoff/pending`` under a reason that starts with ``tool:``, and ``make ir-feed`` stands in: it judges the slices at their landings and the band's cells against the same 1.6%, and shows the centre feed's figures beside them.
 
 Band's south edge
@@ -121,3 +123,49 @@ The top's M5 straps now give each rail one every 2.7 um (``flow/scupper_ctu/pdn.
      - 0
 
 The worst band pins are still the south edge's clock leaves and the root buffer (``clkbuf_leaf_13__019643_`` at (178.5, 3.5) on VDD, ``clkbuf_0__019643_`` at (146.4, 3.8) on VSS). The flow's own timing after the change, with the ECO, is within the closure margins; sign-off's figures follow from the whole run below.
+
+M5 straps on the track grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.7 um is 56.25 M5 tracks, so most straps stand off the track grid (design review R24). A build with straps every 2.736 um (57 tracks), each centred on a track, routed with no router violation, but its global route left 571 gcell edges over the adjusted capacity against 182, and setup at SS was +3.3 ps against +3.8 ps, with hold at FF +9.8 ps against +5.5 ps. The pitch stays at 2.7 um.
+
+Shorter clock tree
+~~~~~~~~~~~~~~~~~~
+
+The tree reached the top's registers about 650 ps after ``clk`` at SS. The placer had put the core clock mux near ``scan_clk`` and ``test_mode`` on the west edge, so the clock ran about 300 um west to the mux (163 ps at its output), two levels brought it back to the middle of the band (325 ps), and nine more reached the registers. The slices' pins came off the tree at 386 to 406 ps, about their own insertion delay (250 ps) ahead of the registers.
+
+The attempt moved the mux beside the ``clk`` pin before the tree was built and fed the four slice pins from a fixed branch of three BUFx16f: a root at the top of the band and one driver between each pair of slice pins, which the tree builder balanced the registers against. The flow also read the constraints again after global routing, so that hold repair there counted the port budgets from the register nearest the mean arrival on the routed estimates. Built on the M5 straps at 2.736 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c61d2b1 (M5 at 5.4 um)
+     - kept tree, M5 at 2.7 um
+     - shorter tree, M5 at 2.736 um
+   * - register insertion, routed, SS early / late (ps)
+     - 597 / 693
+     - not read
+     - 428 / 504
+   * - hold cells in the final layout
+     - 9,437
+     - 12,882
+     - 8,545
+   * - hold cells in the strip x = 150 to 250 um, y < 12 um, and their power
+     - 1,797, 0.76 mW
+     - 2,042, 0.93 mW
+     - 2,654, 1.66 mW
+   * - flow setup at SS / hold at FF (ps)
+     - +8.2 / +9.4
+     - +3.8 / +5.5
+     - +6.0 / +8.8
+   * - scan capture hold at FF, APB to core / core to APB (ps)
+     - 65.0 / 83.9
+     - 119.3 / 69.9
+     - 17.2 / 23.7
+   * - worst band pin, VDD / VSS (mV, landing-fed check)
+     - 12.3 / 11.8
+     - 10.0 / 9.8
+     - 10.6 / 10.9
+
+The shorter tree cut the latency by a third, but the hold repair at global routing put more hold cells on the stream inputs, along the south edge, where they drew 1.66 mW in the strip against 0.93 mW, and the band's VSS drop came to 10.9 mV with the slices fed at their landings and 11.1 mV under the centre feed that sign-off applies, 0.1 mV under the limit. The total count of hold cells moves by thousands between builds that differ only in the grid, so it does not rank the trees. Sign-off slack, clocks and parasitics passed on a build of the tree alone (on the M5 straps at 5.4 um), with setup +10.4 ps and hold +4.9 ps. The tree was not kept: the south edge's drop is the open item, and the attempt made it worse. A trial that chose the port budgets' register again after global routing on the kept tree added hold cells (9,418 to 9,977), so that change went with the tree.
