@@ -130,6 +130,13 @@ if {$mode eq "flow"} {
   set_output_delay {*}$test -min 0 -add_delay $apb_outputs
   set_input_delay {*}$test -max 3000 -add_delay $apb_inputs
   set_input_delay {*}$test -min 0 -add_delay $apb_inputs
+
+  # In shift, rst_n reaches in_ready and out_valid through their reset gates,
+  # a path from a scan_clk input to a scan_clk output with no register to
+  # pad. The flow gives the two outputs the early side on scan_clk as well,
+  # so that hold repair covers that path, while the bound on rst_n keeps its
+  # late side. Flat timing found it 3.6 ps short at FF on one layout.
+  set_output_delay {*}$test -min 0 -add_delay [get_ports {in_ready out_valid}]
 }
 
 # Scan inputs in func
