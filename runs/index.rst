@@ -97,6 +97,33 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 182 edges of one track
      - 0
      - 13,360
+   * - top, M5 every 2.7 um, reset feedthrough timed in shift
+     - 36c2252
+     - final, extracted
+     - +3.6
+     - 0
+     - +5.5
+     - 16 edges of one track
+     - 0
+     - 13,164
+   * - top, M5 every 2.736 um on the track grid (not kept)
+     - a4e0c8f with the pitch changed
+     - final, extracted
+     - +3.3
+     - 0
+     - +9.8
+     - 571 edges of one track
+     - 0
+     - not read
+   * - top, shorter clock tree, M5 every 2.736 um (not kept)
+     - a4e0c8f with the tree and pitch changed
+     - final, extracted
+     - +6.0
+     - 0
+     - +8.8
+     - 150 edges of one track
+     - 0
+     - not read
 
 Records
 -------
@@ -112,3 +139,4 @@ Records
    top_route
    slice_copy_power
    top_ir
+   ir_hotspots

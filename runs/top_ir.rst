@@ -169,3 +169,41 @@ The attempt moved the mux beside the ``clk`` pin before the tree was built and f
      - 10.6 / 10.9
 
 The shorter tree cut the latency by a third, but the hold repair at global routing put more hold cells on the stream inputs, along the south edge, where they drew 1.66 mW in the strip against 0.93 mW, and the band's VSS drop came to 10.9 mV with the slices fed at their landings and 11.1 mV under the centre feed that sign-off applies, 0.1 mV under the limit. The total count of hold cells moves by thousands between builds that differ only in the grid, so it does not rank the trees. Sign-off slack, clocks and parasitics passed on a build of the tree alone (on the M5 straps at 5.4 um), with setup +10.4 ps and hold +4.9 ps. The tree was not kept: the south edge's drop is the open item, and the attempt made it worse. A trial that chose the port budgets' register again after global routing on the kept tree added hold cells (9,418 to 9,977), so that change went with the tree.
+
+Whole runs
+~~~~~~~~~~
+
+The top's whole run on the layout with M5 every 2.7 um (commit a4e0c8f's layout, run from a checkout of commit 041fd87 with the slice's recorded run) ended SIGNOFF OPEN: 28 checks passed, among them drc, lvs, routing, crossings, mutants (27 of 30 and 18 of 20), coverage, equivalence and levels, and ``ir`` was open under its ``tool:`` row alone. Setup was +4.4 ps at SS (``in_data[6]``) and hold +6.0 ps, over both modes and all corners, at 439 mW:
+
+::
+
+    fail drop/VDD: 2.235 % (at most 1.6), 15.6 mV at u_slice1 (189.132, 160.653)
+    fail drop/VSS: 2.1993 % (at most 1.6), 15.4 mV at u_slice1 (189.126, 159.981)
+    SIGNOFF OPEN scupper_ctu (not signed off): 28 passed; open: ir
+
+Under the command's own figure, the band's worst cells are ``clkbuf_leaf_13__019643_`` at (178.5, 3.5) with 10.03 mV on VDD and ``clkbuf_0__019643_`` at (146.4, 3.8) with 9.96 mV on VSS, within 11.2 mV. Flat timing on that run's netlists and parasitics then found one path short: the reset gate from ``rst_n`` to ``in_ready``, a path from port to port with no register on it, missed hold in shift at FF by 3.6 ps (``rst_n -> in_ready``, +3.3 ps on the c61d2b1 layout). The flow never timed it, since its constraints put ``in_ready`` and ``out_valid`` on ``clk`` alone. They now give the two outputs the early side on ``scan_clk`` as well (commit 36c2252). The rebuilt top had flow setup +3.6 ps and hold +5.5 ps, no router violation and 16 gcell edges over the adjusted capacity. On it, sign-off's slack check read +3.7 and +6.7 ps, flat timing passed with +3.8 ps at worst and +9.6 ps for shift hold at FF, and the landing-fed check read the band at 10.2 mV (VDD) and 9.8 mV (VSS) and the landings at 8.4 and 8.5 mV. The clean-checkout ``make signoff`` of commit 36c2252 built that layout again and gave the figures in the README.
+
+Worst-drop instances before the change (the whole run of commit c61d2b1):
+
+.. include:: ir/c61d2b1/scupper_ctu.rst
+
+Worst-drop instances after it (the clean-checkout run of commit 36c2252):
+
+.. include:: ir/scupper_ctu.rst
+
+Unchecked: the flow's timing of the shorter tree was read at the flow's final report and in sign-off's slack, clocks and parasitics checks only, and its drop with the landing-fed check only. Glitch power is left out of every power figure, since the workload's activity comes from a run without cell delays.
+
+Clean-checkout sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 36c2252, with an empty build folder, ran ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` from 01:02 to about 02:40: both levels built, both whole runs recorded in ``runs/signoff.csv``, then the targets, flat timing, the worst-drop lists, the landing-fed drop check and the power of each slice copy. The top's DEF came out the same as the build behind the figures above.
+
+::
+
+    SIGNOFF PASS ctu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN scupper_ctu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    targets: 0 failed
+    flat timing: PASS, worst 3.8 ps
+    ir-feed: PASS, every landing and band pin within 11.2 mV
+
+The top's run read setup +3.7 ps and hold +6.7 ps, 438 mW, 81,737 routed cells, and 15.6 mV (2.234%) on VDD and 15.4 mV (2.198%) on VSS at ``u_slice1``'s centre under the ``tool:`` row. Under the command's own figure the band's worst cells read 10.16 mV on VDD and 9.77 mV on VSS, both at ``clkbuf_0__019643_`` (146.4, 3.5 and 3.8). The landing-fed check read the landings at 8.38 and 8.46 mV and the band at 10.16 and 9.65 mV. DRC took 3,051 s of the top's run.
