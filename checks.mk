@@ -73,7 +73,9 @@ ir-feed:
 	for run in centre_VDD centre_VSS landings_VDD landings_VSS; do \
 	  grep -q '^ir feed: wrote' $(IR_FEED_OUT)/$$run.log || { tail -5 $(IR_FEED_OUT)/$$run.log; status=1; }; \
 	done; exit $$status
-	$(PYTHON) scripts/ir_feed_report.py --dir $(IR_FEED_OUT) --limits signoff/scupper_ctu.limits.toml
+	$(PYTHON) scripts/ir_feed_report.py --dir $(IR_FEED_OUT) --limits signoff/scupper_ctu.limits.toml \
+	  --slice-report $(IR_FEED_SLICE_RUN)/report.json --slice-limits signoff/ctu_slice.limits.toml \
+	  --top-report $(IR_FEED_TOP_RUN)/report.json
 
 # Whole sign-off of both levels, the slice first since the top reads its
 # verdict, then the targets that sign-off does not measure

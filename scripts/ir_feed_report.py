@@ -3,7 +3,9 @@
 
 import argparse
 import csv
+import json
 import os
+import re
 import sys
 import tomllib
 
@@ -37,6 +39,40 @@ def read_drops(path, net, volts):
     return drops
 
 
+def read_limit(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    try:
+        return float(limits["limits"]["ir_drop_pct"])
+    except KeyError:
+        fail(f"{path} has no ir_drop_pct")
+
+
+def signoff_drops(path, volts):
+    """A level's worst drop a rail, as its whole sign-off run reports it."""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        report = json.load(handle)
+    try:
+        items = report["checks"]["ir"]["items"]
+    except (KeyError, TypeError):
+        fail(f"{path} has no ir check")
+    drops = {}
+    for item in items:
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"([0-9.]+) % \(at most [0-9.]+\), [0-9.]+ mV at (\S+)", item.get("text", ""))
+        if not match:
+            fail(f"{path}: unparsed ir item {item}")
+        drops[name[len("drop/"):]] = (float(match.group(1)) / 100.0 * volts * 1000.0, match.group(2))
+    for net in ("VDD", "VSS"):
+        if net not in drops:
+            fail(f"{path} has no drop/{net}")
+    return drops
+
+
 def worst(drops, keep):
     chosen = [entry for entry in drops if keep(entry[1])]
     if not chosen:
@@ -50,15 +86,17 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--slices", nargs="+", default=["u_slice0", "u_slice1", "u_slice2", "u_slice3"])
     parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--slice-report", required=True, help="the slice's whole sign-off report.json")
+    parser.add_argument("--top-report", required=True, help="the top's whole sign-off report.json")
+    parser.add_argument("--slice-limits", required=True)
     args = parser.parse_args()
 
-    with open(args.limits, "rb") as handle:
-        limits = tomllib.load(handle)
-    try:
-        limit_pct = float(limits["limits"]["ir_drop_pct"])
-    except KeyError:
-        fail(f"{args.limits} has no ir_drop_pct")
+    limit_pct = read_limit(args.limits)
     limit_mv = limit_pct / 100.0 * args.volts * 1000.0
+    budget_pct = limit_pct + read_limit(args.slice_limits)
+    budget_mv = budget_pct / 100.0 * args.volts * 1000.0
+    own = signoff_drops(args.slice_report, args.volts)
+    signoff_top = signoff_drops(args.top_report, args.volts)
 
     def is_slice(name):
         return name in args.slices
@@ -72,6 +110,7 @@ def main():
     print(f"ir-feed: limit {limit_pct}% ({limit_mv:.1f} mV)")
     print(f"{'rail':5} {'slices at centre':>17} {'slices at landings':>19} {'band':>7}  worst band pin")
     failed = []
+    sums = []
     for net in ("VDD", "VSS"):
         centre = read_drops(os.path.join(args.dir, f"centre_{net}.voltage.csv"), net, args.volts)
         landings = read_drops(os.path.join(args.dir, f"landings_{net}.voltage.csv"), net, args.volts)
@@ -85,11 +124,28 @@ def main():
               f"{load[1]} ({load[2]:.1f}, {load[3]:.1f})")
         for figure, where in ((load, "slice landings"), (band, "band")):
             if figure[0] > limit_mv:
-                failed.append(f"{net} {where} {figure[0]:.2f} mV")
+                failed.append(f"{net} {where} {figure[0]:.2f} mV over {limit_mv:.1f} mV")
+        sums.append((net, load[0], signoff_top[net], own[net]))
+
+    # Hierarchy sum at the slices' worst cells
+    # The top's worst landing and the slice's worst cell need not lie over one
+    # another, so the sum bounds the drop from above.
+    print(f"ir-feed: drop at the slices' worst cells, top plus slice, against "
+          f"{budget_pct:.1f}% ({budget_mv:.1f} mV) at 1x")
+    print(f"{'rail':5} {'slice own':>10} {'landings':>11} {'sum':>15} {'sign-off':>11} {'sum':>15}")
+    for net, landing, (centre_drop, centre_place), (slice_mv, slice_cell) in sums:
+        landing_sum = landing + slice_mv
+        centre_sum = centre_drop + slice_mv
+        print(f"{net:5} {slice_mv:7.2f} mV {landing:8.2f} mV {landing_sum:6.2f} mV {landing_sum / args.volts / 10:5.3f}% "
+              f"{centre_drop:8.2f} mV {centre_sum:6.2f} mV {centre_sum / args.volts / 10:5.3f}%")
+        print(f"{'':5} slice's worst cell {slice_cell}, sign-off's worst top pin {centre_place}")
+        if landing_sum > budget_mv:
+            failed.append(f"{net} sum at the landings {landing_sum:.2f} mV over {budget_mv:.1f} mV")
     if failed:
-        print(f"ir-feed: FAIL, over {limit_mv:.1f} mV: {', '.join(failed)}")
+        print(f"ir-feed: FAIL: {', '.join(failed)}")
         sys.exit(1)
-    print(f"ir-feed: PASS, every landing and band pin within {limit_mv:.1f} mV")
+    print(f"ir-feed: PASS, every landing and band pin within {limit_mv:.1f} mV, "
+          f"and the sums at the landings within {budget_mv:.1f} mV")
 
 
 if __name__ == "__main__":
