@@ -424,7 +424,7 @@ The expected hot spots are the lane crossbars beside the active banks. They are 
 Test
 ----
 
-The design has full scan with clock gating. Each slice has four chains of 2,452 or 2,453 flops, stitched by location in its own flow. The top's own 19,297 flops form eight chains of 2,412 or 2,413, and the top connects the slices' chains to its ports, 24 chains in all (``scan_in[23:0]`` and ``scan_out[23:0]``). Chains 0 to 15 run through the slices and chains 16 to 23 hold the top's own flops. The chains must be within 10% of one length, and all 24 are within 2% (run records Slice placement and Top placement). Reset synchronizer flops, which need an asynchronous clear, stay out of the chains. In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly.
+The design has full scan with clock gating. Each slice has four chains of 2,452 or 2,453 flops, stitched by location in its own flow. The top's own 19,302 scan flops form eight chains of 2,412 or 2,413 (chains 16 and 20 hold 2,412), and the top connects the slices' chains to its ports, 24 chains in all (``scan_in[23:0]`` and ``scan_out[23:0]``). Chains 0 to 15 run through the slices and chains 16 to 23 hold the top's own flops. The chains must be within 10% of one length, and all 24 are within 2% (run records Slice placement and Top placement). The six reset synchronizer flops of the top, which need an asynchronous clear, stay out of the chains, so the top's own logic holds 19,308 flops in all. In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly.
 
 Shift is a constraint mode. Capture (``test_mode`` = 1, ``scan_en`` = 0) is not, and in capture both domains run on ``scan_clk`` through separate trees. A capture path between the APB and core domains, which the func mode treats as a bounded crossing, is then a timed path between two trees of unequal insertion delay, and hold is at risk. A project timing script checks capture at both corners, including the crossings. On the placed top with ideal clocks, setup is met with 3.7 ns to spare and the crossings' hold by 35.4 ps at FF (run record Top placement). The two domains' trees must match within that margin, so the script must be run again after the clock tree.
 

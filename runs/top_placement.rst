@@ -30,7 +30,7 @@ The first placement also showed the two test clock muxes folded by synthesis int
 
 Before repair the worst paths were long in the RTL: the schema read plus the popcount and adder in the loader, the null path into the skid's slot 0 (12 levels), the merge tags (8 to 10 levels) and the control logic into ``in_ready`` (19 levels). Hold at FF misses by up to 13.6 ps on one-level paths inside the control unit and on ``in_data`` port paths, before hold repair.
 
-The top's own 19,297 flip-flops first went into four chains of 4,824, against 2,452 in each slice chain. The top now has eight chains of 2,412 or 2,413 flops, within 2% of the slices' chains, and the scan ports grew to 24.
+The top's own 19,297 scan flops of this run first went into four chains of 4,824 or 4,825, against 2,452 in each slice chain. The top now has eight chains of 2,412 or 2,413 flops, within 2% of the slices' chains, and the scan ports grew to 24. The reverse-path fix of commit 75d415c added five registers, so the builds since have 19,302 scan flops (synthesis of commits 75d415c^ and 75d415c, 19,297 and 19,302 flops without an asynchronous clear).
 
 Scan capture, timed by the project's own script with ``test_mode`` = 1 and ``scan_en`` = 0 and ideal clocks, meets setup with 3.7 ns to spare and holds the crossings between the APB and core domains by 35.4 ps at FF. After the clock tree, the two domains' trees must match within that margin.
 
