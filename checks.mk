@@ -84,3 +84,26 @@ signoff:
 	$(MAKE) --no-print-directory slice-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory targets flat-timing worst-drop ir-feed slice-copy-power
+
+# Other draws of sampled DRC windows and mutants
+# Each seed's run of a level has its own output folder, since a run empties
+# it. The window report reads the whole run and every draw of a level.
+DRAW_SEEDS ?= 1 2 3
+DRAW_OUT := build/draws
+DRAW_LEVELS := ctu_slice scupper_ctu
+
+.PHONY: draws drc-windows
+draws:
+	@mkdir -p $(DRAW_OUT)
+	@for level in $(DRAW_LEVELS); do for seed in $(DRAW_SEEDS); do \
+	  echo "draws: $$level seed $$seed"; \
+	  signoff run signoff/$$level.toml --only drc,mutants --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out $(DRAW_OUT)/$${level}_s$$seed > $(DRAW_OUT)/$${level}_s$$seed.log 2>&1 || status=1; \
+	  tail -1 $(DRAW_OUT)/$${level}_s$$seed.log; \
+	done; done; exit $${status:-0}
+
+drc-windows:
+	@for level in $(DRAW_LEVELS); do \
+	  $(PYTHON) scripts/drc_windows.py build/$$level/signoff_full \
+	    $(foreach seed,$(DRAW_SEEDS),$(DRAW_OUT)/$${level}_s$(seed)) || exit 1; \
+	done
