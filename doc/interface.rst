@@ -238,13 +238,13 @@ Registers are 32 bits wide. An access to an address outside this table ends with
    * - 0x00C
      - ``STATUS``
      - R, W1C
-     - bit 0: configured; bit 1: commit busy; bit 2: active mode; bit 3: active bank; bit 4: idle; bit 8: framing error; bit 9: protocol error. Writing 1 to bit 8 or 9 clears it
+     - bit 0: configured; bit 1: commit busy; bit 2: active mode; bit 3: active bank; bit 4: idle, 1 while no taken row or beat still has output to leave, and 1 after a core reset; bit 8: framing error; bit 9: protocol error. Writing 1 to bit 8 or 9 clears it
    * - 0x800 to 0xFFF
      - ``SCHEMA``
      - RW
      - the schema store: entry e at 0x800 + 8e (bits 31 to 0) and 0x804 + 8e (bits 63 to 32)
 
-``ID`` and ``CONFIG`` live in the APB domain and answer without wait states. ``COMMIT``, ``STATUS`` and ``SCHEMA`` live in the core domain. Each such access crosses to the core and back through a request/acknowledge handshake, so it takes wait states (a few ``pclk`` cycles, longer while a commit loads the tables). While the core is in reset, every access to them ends with ``apb_pslverr`` and has no effect.
+``ID`` and ``CONFIG`` live in the APB domain and answer without wait states. The one exception follows an APB reset. The APB registers leave reset at the second rising ``pclk`` edge after ``presetn`` rises, so an access whose setup phase ends at that edge takes one wait state. ``COMMIT``, ``STATUS`` and ``SCHEMA`` live in the core domain. Each such access crosses to the core and back through a request/acknowledge handshake, so it takes wait states (a few ``pclk`` cycles, longer while a commit loads the tables). While the core is in reset, every access to them ends with ``apb_pslverr`` and has no effect.
 
 Schema store
 ~~~~~~~~~~~~
@@ -330,7 +330,7 @@ Resets
      - ``CONFIG``, the holding register, the APB side of the handshake; an access in progress is abandoned
      - the core's active configuration and traffic; a request that the core has not yet served is dropped
 
-The APB side sees the core's reset through a synchronizer, so an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` that starts within about two ``pclk`` cycles after ``rst_n`` rises still ends with ``apb_pslverr``. One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
+The APB side sees the core's reset through a synchronizer, so an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` whose setup phase ends at or before the second rising ``pclk`` edge after ``rst_n`` rises still ends with ``apb_pslverr``. One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. These figures include margin over what the design needs, which the specification derives.
 

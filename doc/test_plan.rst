@@ -31,7 +31,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R2
      - passes (commit 75d415c)
    * - ``reverse``
-     - Reverse blocks in the interface's order: mixed widths in one word, unequal slot loads, 3, 3 and 2-byte fields in every word of one slice, an empty schema and a 900-cycle ``out_ready`` stall with many bitmaps. Checks every row, with unmapped bytes and header bits zero.
+     - Reverse blocks in the interface's order: mixed widths in one word, unequal slot loads, 3, 3 and 2-byte fields in every word of one slice, an empty schema and a 900-cycle ``out_ready`` stall with many bitmaps. Then fields in slice 1 alone, with every slot in use, and behind a slow sink that leaves two blocks waiting in the banks. Checks every row, with unmapped bytes and header bits zero.
      - R2, R7, R8, R14, R18
      - passes (commit 75d415c)
    * - ``roundtrip``
@@ -51,11 +51,11 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R15
      - passes, the pause case included (commit 3f2f615)
    * - ``release``
-     - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks.
+     - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks. Then fields in slice 0 alone with a stall late in a block, so that the block after next arrives while the last reads of that block wait.
      - R16
      - passes, latency 18, the worst of all runs (commit 75d415c)
    * - ``reset_core``
-     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release.
+     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail.
      - R3
      - passes (commit 75d415c)
    * - ``reset_apb``
@@ -63,7 +63,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R3
      - passes (commit 75d415c)
    * - ``reset_minimum``
-     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release.
+     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release. The first access takes exactly one wait state, and ``STATUS`` reads idle.
      - R4
      - passes (commit 75d415c)
 

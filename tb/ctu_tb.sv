@@ -1313,6 +1313,13 @@ module ctu_tb;
 
         // small blocks back to back with no back-pressure
         foreach (blocks[i]) enqueue(1'b1, blocks[i]);
+      end else if (schema == 6) begin
+        // A slow sink keeps the slice's output queue full when a block's read ends, so the
+        // next two blocks can both wait in the banks before the next read starts.
+        out_ready_percent = 10;
+        foreach (blocks[i]) enqueue(1'b1, blocks[i]);
+        drain("reverse schema 6 behind a slow sink");
+        out_ready_percent = 100;
       end else if (schema == 1) begin
         junk_done = 1'b0;
         enqueue(1'b1, blocks[0], ABUSE_EMPTY_SLOT);
@@ -1621,6 +1628,19 @@ module ctu_tb;
     if (latency_blocks - after_stall < 2) begin
       fail($sformatf("only %0d blocks after the stall had out_ready high throughout", latency_blocks - after_stall));
     end
+
+    // Stop the sink once the first block has sent 75 of its 96 chunks. The output queues
+    // then hold the last reads of that block in slice 0 past its release, while the block
+    // after next streams in behind them.
+    load_schema(0, 1);
+    commit(1'b0, 0, 1);
+    void'(blocks_of_schema(1, blocks));
+    foreach (blocks[i]) enqueue(1'b0, blocks[i]);
+    while (expect_head == expect_tail || expect_count[expect_head] - expect_pending[expect_head] < 75) @(posedge clk);
+    out_ready_low = 1'b1;
+    core_cycles(300);
+    out_ready_low = 1'b0;
+    drain("slice 0 after a stall late in a block");
   endtask
 
   task automatic test_reset_core();
@@ -1664,6 +1684,7 @@ module ctu_tb;
     $display("ctu_tb: rst_n released at cycle %0d", cycle);
     apb_transfer(1'b0, REG_STATUS, 32'h0, status, error, done);
     if (!error && (status[STATUS_CONFIGURED] || status[STATUS_FRAMING])) fail($sformatf("STATUS %h just after core reset", status));
+    if (!error) fail("STATUS read with its setup phase in the first pclk cycle after rst_n rose ended without pslverr");
     apb_read(SCHEMA_BASE + 12'(8 * 10 + 4), data);
     if (data !== shadow[10][63:32]) fail($sformatf("entry 10 upper half %h after a write refused in reset, was %h", data,
                                                    shadow[10][63:32]));
@@ -1840,12 +1861,15 @@ module ctu_tb;
     expect_not_ready = 1'b1;
     apb_read(REG_ID, data);
     if (data[31:8] !== 24'h5CC7A0) fail($sformatf("ID %h after reset from a random state", data));
+    if (apb_last_cycles != 3) fail($sformatf("ID read in the first pclk cycle after presetn rose took %0d wait states, not 1",
+                                             apb_last_cycles - 2));
     apb_read(REG_CONFIG, data);
     if (data[1:0] !== 2'b00) fail($sformatf("CONFIG %h after reset from a random state", data));
     read_status(status);
     if (status[STATUS_CONFIGURED] || status[STATUS_BUSY] || status[STATUS_FRAMING] || status[STATUS_PROTOCOL]) begin
       fail($sformatf("STATUS %h after reset from a random state", status));
     end
+    if (status[STATUS_IDLE] !== 1'b1) fail($sformatf("STATUS %h after reset from a random state shows a block in flight", status));
 
     // length of an undisturbed crossing write
     apb_write(SCHEMA_BASE + 12'(8 * 250), 32'h0);

@@ -287,7 +287,8 @@ def case_forward():
 
 def case_reverse():
     rng = random.Random(202)
-    case = CaseFile("reverse", "reverse mode: mixed widths in one word, unequal slot loads, 3-3-2 words, empty, R2")
+    case = CaseFile("reverse", "reverse mode: mixed widths in one word, unequal slot loads, 3-3-2 words, empty, R2, "
+                                "fields in slice 1 alone")
     layouts = [
         ("mixed widths in one word (R7)", {
             (0, 1): [2, 3], (0, 3): [1, 1, 1, 1], (1, 0): [1, 7], (1, 1): [3, 3, 2],
@@ -307,7 +308,39 @@ def case_reverse():
         for _ in range(count):
             reverse_case(case, block_id, schema_id, schema, random_rows(rng))
             block_id += 1
+    reverse_slice_one(case, len(layouts), block_id)
     case.write()
+
+
+def every_slot_schema(slice_index, columns):
+    """A one-byte field in every slot of one slice, each slot of a word on another byte."""
+    schema = model.Schema()
+    for word in range(model.WORDS):
+        for slot in range(model.SLOTS):
+            mask = 1 << ((slot + word) % 8)
+            schema.entries[model.entry_index(slice_index, word, slot)] = model.encode_entry(mask, columns.pop(0))
+    return schema
+
+
+def reverse_slice_one(case, schema_id, block_id):
+    """Reverse schemas with fields in slice 1 alone and no nullable column."""
+    # Draw from a stream of its own, so that the blocks before keep their data.
+    rng = random.Random(204)
+
+    # Take only columns with bit 1 clear, so that a column bit held at 1 in the slice's field
+    # table changes the tags.
+    columns = [j for j in range(model.COLUMNS) if not j & 2]
+    rng.shuffle(columns)
+    schemas = [
+        ("one byte in every slot of slice 1, columns with bit 1 clear", every_slot_schema(1, columns), 2),
+        ("one 8-byte field in slice 1", build_schema({(1, 2): [8]}, 0, rng), 8),
+    ]
+    for label, schema, count in schemas:
+        case.schema(schema_id, schema, label)
+        for _ in range(count):
+            reverse_case(case, block_id, schema_id, schema, random_rows(rng))
+            block_id += 1
+        schema_id += 1
 
 
 def case_roundtrip():
@@ -387,12 +420,22 @@ def case_commit():
 
 def case_release():
     rng = random.Random(606)
-    case = CaseFile("release", "fields only in slice 1, three in every word")
+    case = CaseFile("release", "fields only in slice 1, three in every word, then slice 0 alone")
     layout = {(1, w): [3, 3, 2] for w in range(model.WORDS)}
     schema = build_schema(layout, random_nullable(rng, 4), rng)
     case.schema(0, schema, "slice 1 only")
     forward_blocks(case, rng, 0, schema, range(0, 8))
+    release_slice_zero(case)
     case.write()
+
+
+def release_slice_zero(case):
+    """An 8-byte field in each field word of slice 0 alone, no nullable column."""
+    # Draw from a stream of its own, so that the blocks before keep their data.
+    rng = random.Random(607)
+    schema = build_schema({(0, w): [8] for w in range(1, model.WORDS)}, 0, rng)
+    case.schema(1, schema, "slice 0 only, one chunk per read")
+    forward_blocks(case, rng, 1, schema, range(20, 23))
 
 
 def case_apb():
