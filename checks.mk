@@ -107,3 +107,9 @@ drc-windows:
 	  $(PYTHON) scripts/drc_windows.py build/$$level/signoff_full \
 	    $(foreach seed,$(DRAW_SEEDS),$(DRAW_OUT)/$${level}_s$(seed)) || exit 1; \
 	done
+
+# Proof that two lane changes drawn as mutants alter no output
+.PHONY: lane-proof
+lane-proof:
+	@rm -rf build/formal/lane_mutants && mkdir -p build/formal
+	sby -f tests/formal/lane_mutants.sby -d build/formal/lane_mutants

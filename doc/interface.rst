@@ -104,7 +104,7 @@ Ports of ``scupper_ctu``
    * - ``apb_prdata[31:0]``
      - out
      - ``pclk``
-     - read data, zero when ``apb_pslverr`` is high
+     - read data, zero when ``apb_pslverr`` is high. Between accesses, while ``apb_psel`` is low, it keeps the value that it had when the last access ended
    * - ``apb_pready``
      - out
      - ``pclk``

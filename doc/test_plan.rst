@@ -23,9 +23,9 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R6, R9, R13
      - passes, 1.000 row per cycle, latency 12 (commit 75d415c)
    * - ``forward``
-     - Six schemas: widths 1 to 8 with scattered masks and spare slots, a word with more fields than lanes, 64-byte and 32-byte rows, no fields at all, and many bitmaps. Checks every chunk, bitmap beat, tag and ``out_last``, and the steady block period.
+     - Seven schemas: widths 1 to 8 with scattered masks and spare slots, a word with more fields than lanes, 64-byte and 32-byte rows, no fields at all, many bitmaps, and a one-byte field in every slot of slices 1 and 2. Checks every chunk, bitmap beat, tag and ``out_last``, and the steady block period.
      - R5
-     - passes (commit 75d415c)
+     - passes, latency 19 under the one-byte schema, the worst of all runs
    * - ``stall``
      - Random ``in_valid`` gaps and ``out_ready`` stalls, then ``out_ready`` low for 700 cycles with the bitmap store full. Checks every bitmap and the row-progress interlock.
      - R2
@@ -53,7 +53,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
    * - ``release``
      - Fields in slice 1 only, with ``out_ready`` low for 150 cycles during a read. Checks the release parity through the first-chunk latency of the later blocks. Then fields in slice 0 alone with a stall late in a block, so that the block after next arrives while the last reads of that block wait.
      - R16
-     - passes, latency 18, the worst of all runs (commit 75d415c)
+     - passes, latency 18 (commit 75d415c)
    * - ``reset_core``
      - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail.
      - R3
@@ -67,7 +67,16 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R4
      - passes (commit 75d415c)
 
-These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist from random start states (gatesim), draws mutants from them and counts coverage over all of them. Gate simulation, coverage (99.8% of lines, 99.6% of branches) and the mutant bars pass at both levels in the whole sign-off runs. Five mutants survive at the top, and no port-level test can catch them: one gives a logically equal lane select, one writes a stray byte that a later write always overwrites, one inverts a bank's write clock that the memory model does not time, one drops ``!input_ready`` from the commit's drain condition, which the input's block-boundary and the slices' idle terms already imply, and one lets ``apb_prdata`` change outside an access, where the APB protocol leaves it undefined. The pause case of the ``commit`` run was added while the fourth was examined, and it catches a design that loads the new schema mid-block.
+These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist from random start states (gatesim), draws mutants from them and counts coverage over all of them. Gate simulation, coverage (99.8% of lines, 99.6% of branches) and the mutant bars pass at both levels in the whole sign-off runs.
+
+The whole sign-off runs left five mutants alive at the top and three in the slice. Two of them are now caught. The one-byte schema of the ``forward`` run catches a slice mutant that drops a valid field whose mask holds only byte 3, and the bench's hold check on ``apb_prdata`` catches a top mutant that lets it change between accesses. Five change no output at the top's ports:
+
+- A lane's select half that differs only at the four window bytes just behind the access's start, which only an 8-byte field reaches, and an 8-byte field always starts at offset 0.
+- Stray lane window bytes, written ahead of the fill position and overwritten by the same column's next accesses before their half leaves as a chunk.
+- One bank's write clock inverted, which moves its write half a cycle earlier. That shows only in a read of the same address in the same cycle, and the bank wrapper's assertion, which every run checks, shows that none is issued.
+- Two slice mutants in the tag of a reverse row in the slice's output queue. The top sends its own row tag instead, and no entry that a slice wrote in reverse mode leaves in forward mode, because a commit waits for every receive queue to empty.
+
+``tests/formal/`` holds a k-induction proof of the first two over the field table, the read engine and the lanes. The last survivor drops ``!input_ready`` from the commit's drain condition. It is not equal to the design: a commit that starts while ``in_ready`` is high and no row is offered ends one cycle sooner. The interface gives no commit length, so no port-level test can tell the two apart. The pause case of the ``commit`` run was added while this mutant was examined, and it catches a design that loads the new schema mid-block.
 
 Layout and IR findings
 ----------------------
@@ -93,6 +102,9 @@ Project checks
    * - equivalence
      - Proves each level's placed netlist equal to its RTL, outside scan and test mode.
      - passes at both routed levels
+   * - lane proof
+     - Proves by k-induction, over the slice's field table, read engine and lanes, that two lane changes drawn as mutants alter no output (``tests/formal/``).
+     - passes, about 25 minutes on one thread
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
      - built (``make flat-timing``). On the sign-off runs of commits c224954 and c61d2b1, paths between registers meet (hold +9.4 ps at FF) and func setup meets by 20.4 ps at SS. Hold from ``out_ready`` into the skid misses by 9.8 ps in func and 2.0 ps in shift at FF, listed in the pending list

@@ -892,12 +892,22 @@ module ctu_tb;
     end
   end
 
+  // read data of the last access, which apb_prdata keeps until the next one starts
+  logic [31:0] prdata_held = '0;
+  bit prdata_held_known = 1'b0;
+
   initial begin : apb_monitor
     forever begin
       @(posedge apb_clock);
       #7500;
       if (presetn === 1'b0 && apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while presetn is low", apb_pready));
       if (checks_on && presetn === 1'b1 && apb_psel && apb_penable && $isunknown(apb_pready)) fail("apb_pready unknown");
+      if (presetn !== 1'b1) prdata_held_known = 1'b0;
+      if (checks_on && prdata_held_known && !apb_psel && apb_prdata !== prdata_held) begin
+        fail($sformatf("apb_prdata changed to %h between accesses, the last access ended with %h", apb_prdata,
+                       prdata_held));
+        prdata_held_known = 1'b0;
+      end
     end
   end
 
@@ -912,6 +922,7 @@ module ctu_tb;
     @(posedge apb_clock);
     apb_release = 1'b0;
     #2500;
+    prdata_held_known = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -929,6 +940,8 @@ module ctu_tb;
         rdata = apb_prdata;
         error = apb_pslverr;
         done = 1'b1;
+        prdata_held = apb_prdata;
+        prdata_held_known = 1'b1;
         if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata))) begin
           fail($sformatf("APB %s %h: unknown response", write ? "write" : "read", address));
         end

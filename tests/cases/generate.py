@@ -247,6 +247,19 @@ def check_sweep(schemas):
                     raise ValueError(f"sweep: slice {s} lane {lane} never has width {width}")
 
 
+def single_byte_schema(rng):
+    """A one-byte field in every slot of slices 1 and 2, with each slot of a word on another byte."""
+    schema = model.Schema()
+    columns = rng.sample(range(model.COLUMNS), model.COLUMNS)
+    for slice_index, turn in ((1, 0), (2, 4)):
+        for word in range(model.WORDS):
+            for slot in range(model.SLOTS):
+                mask = 1 << ((slot + word + turn) % 8)
+                schema.entries[model.entry_index(slice_index, word, slot)] = model.encode_entry(mask, columns.pop(0))
+    schema.entries[model.entry_index(0, 0, 0)] = random_nullable(rng, 6)
+    return schema
+
+
 def case_workload():
     case = CaseFile("workload", "power-virus workload: L fields in every non-header word, every column nullable")
     layout = {(s, w): [3, 3, 2] for s in range(model.SLICES) for w in range(model.WORDS) if (s, w) != (0, 0)}
@@ -265,7 +278,8 @@ def case_workload():
 
 def case_forward():
     rng = random.Random(101)
-    case = CaseFile("forward", "forward mode: assorted schemas, a word over the lane count, 64- and 32-byte rows, R2")
+    case = CaseFile("forward", "forward mode: assorted schemas, a word over the lane count, "
+                                "64- and 32-byte rows, R2, one-byte fields in every slot")
     schemas = [
         ("assorted widths 1 to 8, scattered masks, spare slots", build_schema(
             LAYOUT_ASSORTED, random_nullable(rng, 7), rng, scatter=True, gaps=True, junk_header=True)),
@@ -282,6 +296,13 @@ def case_forward():
         case.schema(schema_id, schema, label)
         forward_blocks(case, rng, schema_id, schema, range(block_id, block_id + count))
         block_id += count
+
+    # The last schema draws from a stream of its own, so that the blocks above keep their rows.
+    rng = random.Random(102)
+    schema_id = len(schemas)
+    schema = single_byte_schema(rng)
+    case.schema(schema_id, schema, "one-byte fields in every slot of slices 1 and 2")
+    forward_blocks(case, rng, schema_id, schema, range(block_id, block_id + 3))
     case.write()
 
 
