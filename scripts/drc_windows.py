@@ -30,30 +30,46 @@ def grid_shape(count, width, height):
     return best[1], best[2]
 
 
-def window_centre(path):
+# GDS via layers V1 to V8 of the kit; the window layouts keep only the vias
+# that fall inside a window, while wires and cells reach past it
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+
+
+def read_window(path):
     layout = kdb.Layout()
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{path} has {len(tops)} top cells")
     top = tops[0]
-    die = top.dbbox()
-    box = None
-
-    # intersect the layers' extents, since long straps reach past the window
+    vias = kdb.DBox()
     for index in layout.layer_indexes():
-        shapes = top.begin_shapes_rec(index)
-        layer_box = kdb.Box()
-        while not shapes.at_end():
-            layer_box += shapes.shape().bbox().transformed(shapes.trans())
-            shapes.next()
-        if layer_box.empty() or layer_box.to_dtype(layout.dbu) == die:
+        info = layout.get_info(index)
+        if info.layer not in VIA_LAYERS or info.datatype != 0:
             continue
-        box = layer_box if box is None else box & layer_box
-    if box is None or box.empty():
-        fail(f"{path} holds no window inside the die")
-    centre = box.to_dtype(layout.dbu).center()
-    return die, centre.x, centre.y
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            vias += shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            shapes.next()
+    return top.dbbox(), vias
+
+
+def window_tile(path, die, columns, rows):
+    """Column and row of the window that a layout holds."""
+    file_die, vias = read_window(path)
+    if file_die != die:
+        fail(f"{path} spans {file_die}, not the die {die}")
+    if vias.empty():
+        fail(f"{path} holds no via")
+    tile_width, tile_height = die.width() / columns, die.height() / rows
+    if vias.width() > 1.5 * tile_width or vias.height() > 1.5 * tile_height:
+        fail(f"{path}: vias span {vias}, more than one window")
+    column = (vias.center().x - die.left) / tile_width
+    row = (vias.center().y - die.bottom) / tile_height
+    for position in (column, row):
+        if abs(position % 1.0 - 0.5) > 0.25:
+            fail(f"{path}: vias centred at {vias.center()}, off the window grid")
+    return min(columns - 1, int(column)), min(rows - 1, int(row))
 
 
 def read_run(folder):
@@ -91,18 +107,14 @@ def main():
     for folder in args.runs:
         report, drc, windows, total, violations = read_run(folder)
         print(f"drc-windows: reading {len(windows)} windows of {folder}")
-        tiles = set()
-        for path in windows:
-            die, x, y = window_centre(path)
-            if grid is None:
-                columns, rows = grid_shape(total, die.width(), die.height())
-                grid = (total, die, columns, rows)
-            elif grid[0] != total or grid[1] != die:
-                fail(f"{folder} judges another die or window count")
-            columns, rows = grid[2], grid[3]
-            column = min(columns - 1, int((x - die.left) / (die.width() / columns)))
-            row = min(rows - 1, int((y - die.bottom) / (die.height() / rows)))
-            tiles.add((column, row))
+        if grid is None:
+            die, _ = read_window(windows[0])
+            columns, rows = grid_shape(total, die.width(), die.height())
+            grid = (total, die, columns, rows)
+        elif grid[0] != total:
+            fail(f"{folder} judges another window count")
+        die, columns, rows = grid[1], grid[2], grid[3]
+        tiles = set(window_tile(path, die, columns, rows) for path in windows)
         if len(tiles) != len(windows):
             fail(f"{folder}: {len(windows)} windows fall on {len(tiles)} tiles")
         new = tiles - set().union(*covered.values()) if covered else tiles
