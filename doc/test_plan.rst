@@ -35,7 +35,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R2, R7, R8, R14, R18
      - passes (commit 75d415c)
    * - ``roundtrip``
-     - Forward blocks of a schema that covers every byte with every column nullable, captured and fed back in reverse, then reverse blocks after a change to a sparse schema.
+     - Forward blocks of a schema that covers every byte with every column nullable, captured and fed back in reverse, then reverse blocks after a change to a sparse schema. Then one block each way under each width-sweep schema, and under a schema with fields in slots 6 and 7 of every word, where slot 7 falls to each lane of slice 0.
      - R18, R20
      - passes (commit 75d415c)
    * - ``errors``
@@ -77,6 +77,10 @@ The whole sign-off runs left five mutants alive at the top and three in the slic
 - Two slice mutants in the tag of a reverse row in the slice's output queue. The top sends its own row tag instead, and no entry that a slice wrote in reverse mode leaves in forward mode, because a commit waits for every receive queue to empty.
 
 ``tests/formal/`` holds a k-induction proof of the first two over the field table, the read engine and the lanes. The last survivor drops ``!input_ready`` from the commit's drain condition. It is not equal to the design: a commit that starts while ``in_ready`` is high and no row is offered ends one cycle sooner. The interface gives no commit length, so no port-level test can tell the two apart. The pause case of the ``commit`` run was added while this mutant was examined, and it catches a design that loads the new schema mid-block.
+
+Three other draws of each level (seeds 1 to 3) left 14 survivors in the slice and 8 at the top on the earlier bench. The cases added since catch eight of them: a one-byte field in every slot and an 8-byte field behind a slow sink in slice 1 alone (``reverse``), slice 0 alone with a stall late in a block (``release``), fields in slots 6 and 7 behind fewer than four others (``roundtrip``), and the exact reset exits (``reset_core``, ``reset_minimum``). The release record gives each draw's survivors and what answers each one.
+
+The top's other draws leave two more survivors, which are argued equal to the design but not proved. One inverts the enable of the row-last flag in slice 1's read engine. That flag marks a reverse row, and in reverse mode the top takes ``out_last`` from its own row counter and ignores the slices' last flags. A slice writes rows only in reverse mode, and a commit changes the mode only after every queue has emptied, so no such row leaves in forward mode. The other drops the input and engine terms from slice 0's idle flag. While slice 0 holds a row or chunk, the top's input is still inside that block, or the block still waits for its ``out_last``, or, in forward mode, the other slices, which take the same rows in the same cycles, are busy as well. ``STATUS.idle`` and the commit's drain therefore keep their timing. A probe bound into the RTL for all twelve runs found no slice row in forward mode and no mode change with rows in flight, and no cycle in which the second mutant changes ``STATUS.idle`` or the drain condition.
 
 Layout and IR findings
 ----------------------

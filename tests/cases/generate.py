@@ -396,7 +396,39 @@ def case_roundtrip():
         case.items(20 + n, 2 + n, model.forward_block(schema, rows))
         reverse_case(case, 120 + n, 2 + n, schema, rows, FLAG_CAPTURE, 20 + n)
     check_sweep(sweep)
+    roundtrip_tail_slots(case, 2 + len(sweep), 20 + len(sweep))
     case.write()
+
+
+def tail_slot_schema(rng):
+    """Fields in slots 6 and 7 of every field word, after none to three fields in slots 0 to 5."""
+    schema = model.Schema()
+    columns = rng.sample(range(model.COLUMNS), model.COLUMNS)
+    words = [(s, w) for s in range(model.SLICES) for w in range(model.WORDS) if (s, w) != (0, 0)]
+    for n, (slice_index, word) in enumerate(words):
+        slots = sorted(rng.sample(range(6), n % 4)) + [6, 7]
+        free = rng.sample(range(8), 8)
+        for slot in slots:
+            width = rng.randint(1, 8 // len(slots))
+            mask = sum(1 << free.pop() for _ in range(width))
+            schema.entries[model.entry_index(slice_index, word, slot)] = model.encode_entry(mask, columns.pop(0))
+    schema.entries[model.entry_index(0, 0, 0)] = random_nullable(rng, 3)
+    return schema
+
+
+def roundtrip_tail_slots(case, schema_id, block_id):
+    """One block each way with the last two slots of every word in use."""
+    # Draw from a stream of its own, so that the blocks before keep their data.
+    rng = random.Random(304)
+
+    # Slice 0's three field words have none, one and two fields ahead of slot 6, so slot 7
+    # falls to lane 1, lane 2 and lane 0 in turn.
+    schema = tail_slot_schema(rng)
+    case.schema(schema_id, schema, "fields in slots 6 and 7 of every word")
+    rows = random_rows(rng)
+    case.rows(block_id, rows)
+    case.items(block_id, schema_id, model.forward_block(schema, rows))
+    reverse_case(case, 100 + block_id, schema_id, schema, rows, FLAG_CAPTURE, block_id)
 
 
 def case_errors():
