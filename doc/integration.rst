@@ -139,7 +139,34 @@ The block's IR figures assume bumps on one 50 um grid centred on the outline, 10
      - VDD
      - VSS
 
-The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run (commit 36c2252) carries 438 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.2 mV on VDD (1.45%) and 9.8 mV on VSS, within the top's share. The run reads 15.6 mV (2.234%) at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.4 mV on VDD and 8.5 mV on VSS (``make ir-feed``). That figure is the top's drop at the slices' pins that the slice's own share adds to. The slice's run reads 0.597% on VSS at 88.8 mW. These power and drop figures rest on the typical-only memory views and are estimates.
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.0 (commit dbfa2b4) carries 438 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.2 mV on VDD and 9.8 mV on VSS, within the top's share. The run reads 15.6 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.4 mV on VDD and 8.5 mV on VSS (``make ir-feed``). The slice's run reads 0.597% on VSS at 88.8 mW.
+
+The two levels' drops add at the slices' cells. The table takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - rail
+     - slice's own worst cell
+     - top's worst landing
+     - sum
+     - sign-off at the slices' centres
+     - sum
+   * - VDD
+     - 3.61 mV
+     - 8.38 mV
+     - 12.00 mV (1.71%)
+     - 15.64 mV
+     - 19.25 mV (2.75%)
+   * - VSS
+     - 4.18 mV
+     - 8.46 mV
+     - 12.63 mV (1.80%)
+     - 15.39 mV
+     - 19.57 mV (2.80%)
+
+These power and drop figures rest on the typical-only memory views and are estimates.
 
 Clocks and resets
 -----------------
@@ -225,7 +252,7 @@ The stream and APB budgets count from the clock's arrival at one reference regis
      - no view in shift
      - 342.1 to 394.7
 
-The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit 36c2252. Sign-off's own mean arrival over all the top's registers (commit 36c2252) is 661.1, 514.8 and 432.3 ps for ``clk`` at SS, TT and FF, 216.7, 166.1 and 137.6 ps for ``pclk``, and 586.9, 451.4 and 375.6 ps for ``scan_clk``.
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of release 1.0 (commit dbfa2b4). Sign-off's own mean arrival over all the top's registers (same run) is 661.1, 514.8 and 432.3 ps for ``clk`` at SS, TT and FF, 216.7, 166.1 and 137.6 ps for ``pclk``, and 586.9, 451.4 and 375.6 ps for ``scan_clk``.
 
 Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
 
@@ -308,7 +335,7 @@ Modes and test
      - 0
      - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
 
-The constraints cover func and shift. Capture is timed by a project script, which on the final layout (commit 36c2252) meets hold by 93.7 ps from the APB domain to the core and by 72.0 ps from the core to the APB domain at FF.
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.0, commit dbfa2b4) meets hold by 93.7 ps from the APB domain to the core and by 72.0 ps from the core to the APB domain at FF.
 
 In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
 
@@ -376,7 +403,7 @@ To time the hierarchy flat, link the top's netlist with the slice's netlist and 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of a clean checkout of commit 36c2252, whose only change was the sign-off runs' own update of ``runs/signoff.csv``. Every layout stage was up to date against that checkout, and the GDS of each level has the same SHA-256 as the GDS that its last sign-off run judged.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.0, in the clean checkout of commit dbfa2b4 after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged. The read-back gave the same figures, line for line, as the hand-off build of commit 36c2252, which has the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +434,7 @@ The memory macros have typical Liberty views only. They are timed at every corne
 Open and listed items
 ---------------------
 
-The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the clean-checkout build and whole runs of commit 36c2252.
+The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the clean-checkout build and whole runs of release 1.0 (commit dbfa2b4), which gave the same figures as those of commit 36c2252 on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +460,7 @@ The top's IR drop at the slices stays open in sign-off as a fault of the command
      - top sign-off
    * - memory layout
      - the memory cells in the GDS are empty, because the kit has none
-     - hand-off build, commit 36c2252
+     - hand-off build, commit dbfa2b4
    * - reset and scan arcs in the Liberty views
      - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
-     - hand-off build, commit 36c2252
+     - hand-off build, commit dbfa2b4

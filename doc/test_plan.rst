@@ -69,7 +69,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
 
 These runs pass on the RTL, through the sign-off command's bench check. Sign-off also runs them on the synthesized and the final netlist from random start states (gatesim), draws mutants from them and counts coverage over all of them. Gate simulation, coverage (99.8% of lines, 99.6% of branches) and the mutant bars pass at both levels in the whole sign-off runs.
 
-The whole sign-off runs left five mutants alive at the top and three in the slice. Two of them are now caught. The one-byte schema of the ``forward`` run catches a slice mutant that drops a valid field whose mask holds only byte 3, and the bench's hold check on ``apb_prdata`` catches a top mutant that lets it change between accesses. Five change no output at the top's ports:
+The whole sign-off runs of commit 36c2252 left five mutants alive at the top and three in the slice. Two of them are now caught, and release 1.0's whole runs catch 28 of 30 and 20 of 20 in the slice and 27 of 30 and 19 of 20 at the top. The one-byte schema of the ``forward`` run catches a slice mutant that drops a valid field whose mask holds only byte 3, and the bench's hold check on ``apb_prdata`` catches a top mutant that lets it change between accesses. Five change no output at the top's ports:
 
 - A lane's select half that differs only at the four window bytes just behind the access's start, which only an 8-byte field reaches, and an 8-byte field always starts at offset 0.
 - Stray lane window bytes, written ahead of the fill position and overwritten by the same column's next accesses before their half leaves as a chunk.
@@ -108,7 +108,7 @@ Project checks
      - passes at both routed levels
    * - lane proof
      - Proves by k-induction, over the slice's field table, read engine and lanes, that two lane changes drawn as mutants alter no output (``tests/formal/``).
-     - passes, about 25 minutes on one thread
+     - passes in 25.5 minutes on one thread (commit 331edc1)
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
      - built (``make flat-timing``). On the sign-off runs of commits c224954 and c61d2b1, paths between registers meet (hold +9.4 ps at FF) and func setup meets by 20.4 ps at SS. Hold from ``out_ready`` into the skid misses by 9.8 ps in func and 2.0 ps in shift at FF, listed in the pending list

@@ -124,6 +124,24 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 150 edges of one track
      - 0
      - not read
+   * - slice, release 1.0, clean checkout (layout of 36c2252)
+     - dbfa2b4
+     - sign-off
+     - +30.4
+     - 0
+     - +11.4
+     - as 36c2252
+     - 0
+     - 9,281
+   * - top, release 1.0, clean checkout (layout of 36c2252)
+     - dbfa2b4
+     - sign-off
+     - +3.7
+     - 0
+     - +6.7
+     - as 36c2252
+     - 0
+     - 13,164
 
 Records
 -------
@@ -140,3 +158,4 @@ Records
    slice_copy_power
    top_ir
    ir_hotspots
+   release_1_0
