@@ -279,8 +279,8 @@ The draws with seeds 1 to 3 first ran with the bench of commit 5c0db77 and left 
      - 15
    * - top, seed 3
      - 28 of 30 and 19 of 20
-     - not run (see Not run)
-     - 5, 14 and 104 on the earlier bench
+     - 29 of 30 and 19 of 20
+     - 5, 104
    * - slice, main draw
      - 27 of 30 (1 proved equal) and 20 of 20, commit 36c2252
      - 28 of 30 (1 proved equal) and 20 of 20
@@ -376,7 +376,7 @@ What answers each survivor of the first runs:
      - equal: a beat end comes only with a valid response, proved by k-induction outside the repository
    * - top s3, 14
      - the core-alive synchronizer's first stage stuck at 1
-     - caught by ``reset_core`` (an access set up in the first ``pclk`` cycle after ``rst_n`` rises fails), in a run of the draw's mutated design with the new case outside sign-off
+     - caught by ``reset_core`` (an access set up in the first ``pclk`` cycle after ``rst_n`` rises fails)
    * - top s3, 104
      - slice 1's row-last flag with its enable inverted
      - equal by argument, backed by a probe: in reverse mode the top takes ``out_last`` from its own row counter, and no slice row leaves in forward mode
@@ -396,12 +396,12 @@ Known limitations
 - The top's own logic is 50,426 cells at synthesis and 81,737 as routed, against the plan's first estimate of 30,000 and within the specification's corrected size of 100,000.
 - The top's clock tree inserts about 650 ps at SS. A shorter tree was tried and not kept, because it moved hold cells onto the band's south edge and brought its drop to within 0.1 mV of the limit (run record Top IR drop).
 - The top's static IR drop at the slices stays open in sign-off, as a fault of the command, and ``make ir-feed`` stands in.
-- Mutants that survive the release bench, each with its answer above: in the main draws, the slice's 21 and 28 and the top's 20, argued equal, and the top's 91, which changes a commit's length by one cycle that the interface does not state; in the other draws, the slice's 14 (seen only from some start states), 23, 25, 24, 103, 19, 28, 29, 98 and 102, and the top's 9, all argued or proved equal outside the repository, and the top's 15 and, on the earlier bench, 5 and 104.
+- Mutants that survive the release bench, each with its answer above: in the main draws, the slice's 21 and 28 and the top's 20, argued equal, and the top's 91, which changes a commit's length by one cycle that the interface does not state; in the other draws, the slice's 14 (seen only from some start states), 23, 25, 24, 103, 19, 28, 29, 98 and 102, and the top's 9, all argued or proved equal outside the repository, and the top's 15, 5 and 104.
 
 Not run
 -------
 
-- The top's draw with seed 3 did not run again with the release bench: its first attempt was killed when the machine ran out of memory beside the release's whole runs, and the second was still running when this record was written. Its survivors were answered outside sign-off, as the table says.
+- The first attempt at the top's second draw runs (seed 2, then 3) was killed when the machine ran out of memory beside the release's whole runs. Both ran again, one at a time, after the top's whole run had ended.
 - The output folders of the draws' second runs (slice seeds 1 to 3, top seed 1) were deleted to free the disk, after their counts and survivors had been read from their reports. Their printed logs, with the verdict lines and survivors, remain in the build folder of that checkout.
 - The proofs marked "outside the repository" and the probes are not kept, so they cannot be repeated from this checkout. Only the lane proof is (``make lane-proof``).
 - The DRC of the other draws judged the layout of commit 36c2252, whose GDS equals the release's apart from its date stamps; the release build's own whole runs judged the main draw again, with the same result.
