@@ -70,10 +70,15 @@ set cells 0
 set slvt 0
 set buffers 0
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILL* $name]} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -88,8 +93,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts $out ""
-puts $out [format "cells %d, buffers %d, scan flops %d, SLVT %d (%.1f%%)" \
-  $cells $buffers $scan_flops $slvt [expr {100.0 * $slvt / $cells}]]
+puts $out [format "cells %d, buffers %d, scan flops %d, SLVT %d (%.1f%%), spares %d apart" \
+  $cells $buffers $scan_flops $slvt [expr {100.0 * $slvt / $cells}] $spares]
 
 # Scan enable tree
 set scan_enable_net [[$block findBTerm scan_en] getNet]

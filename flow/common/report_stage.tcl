@@ -96,6 +96,8 @@ set slvt 0
 set buffers 0
 set area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -106,6 +108,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $size}]
     continue
   }
   incr cells
@@ -120,9 +127,12 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts $out ""
-puts $out [format "cells %d, buffers %d, SLVT %d (%.1f%%)" $cells $buffers $slvt [expr {100.0 * $slvt / $cells}]]
-puts $out [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
-  $area $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts $out [format "cells %d, buffers %d, SLVT %d (%.1f%%), spares %d apart" $cells $buffers $slvt \
+  [expr {100.0 * $slvt / $cells}] $spares]
+puts $out [format "cell area %.0f um2, spare area %.0f um2, macro area %.0f um2, core %.0f um2" \
+  $area $spare_area $macro_area $core_area]
+puts $out [format "utilization %.1f%% with the spares, %.1f%% without" \
+  [expr {100.0 * ($area + $spare_area + $macro_area) / $core_area}] [expr {100.0 * ($area + $macro_area) / $core_area}]]
 
 # Scan enable tree
 set nets [list [[$block findBTerm scan_en] getNet]]

@@ -38,8 +38,11 @@ if {$chains == 0 || $chains != [dict size $chain_outputs]} {
 
 # Collect the scan flops with their centres
 set flops {}
+# A scan input that is already tied belongs to a spare flop, which stays out
+# of the chains.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] ne "NULL"} {
     continue
   }
   lassign [$inst getLocation] x y

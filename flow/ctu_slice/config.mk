@@ -55,6 +55,27 @@ export M7_PITCH = 10.224
 export M7_VDD_OFFSET = 6.786
 export M7_VSS_OFFSET = 1.674
 
+# Spare cells
+# Clusters on a 24 um grid over the standard-cell area, and on a second grid
+# offset by half a pitch east of the banks, where the lane crossbars are.
+# The specification's floorplan section derives the pitch and the mix. The
+# second flop is an x2, the drive of the flops on the slice's worst paths.
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/spare_cells.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 24
+export SPARE_CLEARANCE = 2.7
+export SPARE_DENSE_MACROS = fakeregfile_128x64
+export SPARE_DENSE_SIDE = east
+export SPARE_CELLS = nand2_a NAND2x1_ASAP7_75t_L nand2_b NAND2x1_ASAP7_75t_L \
+	nor2_a NOR2x1_ASAP7_75t_L nor2_b NOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L \
+	xor2 XOR2x2_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L inv_a INVx2_ASAP7_75t_L inv_b INVx2_ASAP7_75t_L \
+	buf BUFx4_ASAP7_75t_L nand2_s NAND2x1_ASAP7_75t_SL nor2_s NOR2x1_ASAP7_75t_SL inv_s INVx4_ASAP7_75t_SL \
+	buf_s BUFx4_ASAP7_75t_SL flop_a SDFHx1_ASAP7_75t_L \
+	flop_b SDFHx2_ASAP7_75t_L
+export SPARE_TIE_CELLS = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+export SPARE_HIGH_ROLES = nand2_a nand2_b nand2_s aoi22 ao22 inv_a inv_b inv_s
+export SPARE_TABLE = $(SLICE_BUILD)/plan/spares.txt
+
 # Scan
 export SCAN_CHAINS = 4
 export SCAN_BALANCE = 10

@@ -68,7 +68,7 @@ slice-floorplan: slice-synth
 	    --out $(SLICE_BUILD)/plan/outline.mk | tee $(SLICE_BUILD)/plan/outline.txt"
 	@$(STAGE) --name slice-floorplan --stamp $(SLICE_STAMPS)/floorplan \
 	  --inputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_SDC) $(SLICE_BUILD)/plan/outline.mk flow/ctu_slice/floorplan.py \
-	    flow/ctu_slice/floorplan.tcl flow/ctu_slice/pdn.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl \
+	    flow/ctu_slice/floorplan.tcl flow/ctu_slice/pdn.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl flow/common/spare_cells.tcl \
 	    $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/2_floorplan.odb -- \
 	  "$(SLICE_FLOW) do-floorplan"

@@ -45,6 +45,29 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/bumps.tcl
 
+# Spare cells
+# Clusters on a 30 um grid over the standard-cell area, and on a second grid
+# offset by half a pitch over the band, south of the slices. The clearance of
+# 16 rows keeps them out of the 15-row pin register strips and still lets a
+# cluster into the channel between the schema store and the bitmap store,
+# where the APB registers are. The specification's floorplan section derives
+# the pitch and the mix.
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/spare_cells.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 30
+export SPARE_CLEARANCE = 4.32
+export SPARE_DENSE_MACROS = $(SLICE_MASTER)
+export SPARE_DENSE_SIDE = south
+export SPARE_CELLS = nand2_a NAND2x1_ASAP7_75t_L nand2_b NAND2x1_ASAP7_75t_L \
+	nor2_a NOR2x1_ASAP7_75t_L nor2_b NOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L \
+	xor2 XOR2x2_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L inv_a INVx2_ASAP7_75t_L inv_b INVx2_ASAP7_75t_L \
+	buf BUFx4_ASAP7_75t_L nand2_s NAND2x1_ASAP7_75t_SL nor2_s NOR2x1_ASAP7_75t_SL inv_s INVx4_ASAP7_75t_SL \
+	buf_s BUFx4_ASAP7_75t_SL flop_a SDFHx1_ASAP7_75t_L \
+	flop_b SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELLS = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+export SPARE_HIGH_ROLES = nand2_a nand2_b nand2_s aoi22 ao22 inv_a inv_b inv_s
+export SPARE_TABLE = $(TOP_BUILD)/plan/spares.txt
+
 # Scan
 # The slices' chains pass straight through; the top's own flops fill the
 # chains that the RTL leaves empty.

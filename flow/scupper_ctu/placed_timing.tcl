@@ -110,11 +110,16 @@ set cells 0
 set buffers 0
 set slvt 0
 set scan_flops 0
+set spares 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILL* $name]} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -131,7 +136,7 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 puts $out ""
-puts $out [format "cells %d, buffers %d, scan flops %d, SLVT %d (%.1f%%), cell area %.0f um2" \
-  $cells $buffers $scan_flops $slvt [expr {100.0 * $slvt / $cells}] [expr {$area / $dbu / $dbu}]]
+puts $out [format "cells %d, buffers %d, scan flops %d, SLVT %d (%.1f%%), cell area %.0f um2, spares %d apart" \
+  $cells $buffers $scan_flops $slvt [expr {100.0 * $slvt / $cells}] [expr {$area / $dbu / $dbu}] $spares]
 close $out
 puts "placed timing: wrote $::env(PLACED_REPORT)"
