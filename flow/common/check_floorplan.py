@@ -10,13 +10,15 @@ import sys
 import tomllib
 
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+GROUPS = ["utilization", "macros", "pins", "chains", "spares", "layers"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 def read_settings(path):
     """The flow's settings, as 'export NAME = value' lines of its configuration."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", pathlib.Path(path).read_text())
+    for line in text.splitlines():
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
         if match and "$(" not in match.group(2):
             settings[match.group(1)] = match.group(2)
@@ -24,18 +26,28 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size and class of every LEF macro."""
+    """Size, class and signal pin directions of every LEF macro."""
     masters = {}
     for path in paths:
         name = None
+        pin = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": ""}
-            elif name and words[:1] == ["SIZE"]:
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+            elif name and pin and words[:1] == ["DIRECTION"]:
+                masters[name]["pins"][pin]["direction"] = words[1]
+            elif name and pin and words[:1] == ["USE"]:
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif name and pin and words == ["END", pin]:
+                pin = None
+            elif name and not pin and words[:1] == ["SIZE"]:
                 masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[:1] == ["CLASS"]:
+            elif name and not pin and words[:1] == ["CLASS"]:
                 masters[name]["class"] = words[1]
             elif words == ["END", name or ""]:
                 name = None
@@ -132,10 +144,11 @@ def utilization(design, masters):
     return area, (min(xs), min(ys), max(xs), max(ys))
 
 
-def trace_chains(design, masters, chains_in, chains_out, block_length):
+def trace_chains(design, masters, chains_in, chains_out, block_length, spare_prefix):
     """Follow each chain from its scan_in port through SI pins, buffers, inverters and
-    hardened blocks (block_length flops each) to scan_out."""
-    scan_flops = {name for name, (master, *_) in design["components"].items() if master.startswith("SDF")}
+    hardened blocks (block_length flops each) to scan_out. Spare flops are no scan flops."""
+    scan_flops = {name for name, (master, *_) in design["components"].items()
+                  if master.startswith("SDF") and not is_spare(name, spare_prefix)}
     loads = collections.defaultdict(list)
     for net, members in design["nets"].items():
         loads[net] = members
@@ -184,6 +197,108 @@ def trace_chains(design, masters, chains_in, chains_out, block_length):
     return chains, scan_flops
 
 
+def is_spare(name, prefix):
+    return bool(prefix) and name.replace("\\", "").startswith(prefix)
+
+
+def check_spares(checks, design, masters, settings):
+    """Hold the spare clusters to the plan: mix, fixed status, tied inputs, open outputs,
+    clocks off the tree and the reach from every register to a cluster with a flop."""
+    prefix = settings.get("SPARE_PREFIX", "")
+    if not prefix:
+        checks.report("spare clusters", False, "the flow settings name no SPARE_PREFIX")
+        return
+    words = settings.get("SPARE_CELLS", "").split()
+    planned = dict(zip(words[0::2], words[1::2]))
+    tie_low, tie_high = settings.get("SPARE_TIE_CELLS", "").split()
+    planned["tie_lo"] = tie_low
+    planned["tie_hi"] = tie_high
+    high_roles = set(settings.get("SPARE_HIGH_ROLES", "").split())
+    reach = float(settings.get("SPARE_REACH", "25"))
+
+    # Group the spares by cluster
+    clusters = collections.defaultdict(dict)
+    strays = []
+    for name, (master, x, y, orientation, status) in design["components"].items():
+        if not is_spare(name, prefix):
+            continue
+        match = re.match(rf"({re.escape(prefix)}c\d+)_(\w+)$", name.replace("\\", ""))
+        if not match:
+            strays.append(name)
+            continue
+        clusters[match.group(1)][match.group(2)] = (name, master, x, y, status)
+
+    # Check each cluster's mix and status
+    wrong_mix = [c for c, cells in clusters.items()
+                 if {role: cell[1] for role, cell in cells.items()} != planned]
+    loose = [cell[0] for cells in clusters.values() for cell in cells.values() if cell[4] != "FIXED"]
+    cell_count = sum(len(cells) for cells in clusters.values())
+    area = sum(masters[cell[1]]["size"][0] * masters[cell[1]]["size"][1]
+               for cells in clusters.values() for cell in cells.values())
+    checks.report("spare clusters", clusters and not wrong_mix and not strays,
+                  f"{len(clusters)} clusters of {len(planned)} cells each, {cell_count} cells, {area:.1f} um2"
+                  if clusters and not wrong_mix and not strays else
+                  f"{len(clusters)} clusters; mix differs in {len(wrong_mix)} ({' '.join(sorted(wrong_mix)[:3])}), "
+                  f"{len(strays)} spares outside a cluster")
+    checks.report("spares fixed", clusters and not loose, f"all {cell_count} fixed"
+                  if not loose else f"{len(loose)} not fixed, such as {loose[0]}")
+
+    # Check the ties, open outputs and clocks
+    untied = []
+    driven = []
+    for cluster, cells in clusters.items():
+        nets = {}
+        for role, pin in (("tie_lo", "L"), ("tie_hi", "H")):
+            if role in cells:
+                nets[role] = design["pin_net"].get((cells[role][0], pin))
+        for role, (name, master, *_) in cells.items():
+            for pin, info in masters[master]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = design["pin_net"].get((name, pin))
+                if info["direction"] == "OUTPUT":
+                    if role not in ("tie_lo", "tie_hi") and net is not None:
+                        driven.append(f"{name}/{pin}")
+                    continue
+                wanted = nets.get("tie_hi" if role in high_roles else "tie_lo")
+                if net is None or net != wanted:
+                    untied.append(f"{name}/{pin}")
+        for role, net in nets.items():
+            members = design["nets"].get(net, []) if net else []
+            foreign = [m for m in members if m[0] == "PIN" or not is_spare(m[0], prefix)
+                       or not m[0].replace("\\", "").startswith(cluster + "_")]
+            if net is None or foreign:
+                untied.append(f"{cluster} {role} net")
+    checks.report("spare inputs tied", clusters and not untied,
+                  "every input on its cluster's own tie net, the flops' clock, scan input and enable low"
+                  if not untied else f"{len(untied)} pins not so, such as {untied[0]}")
+    checks.report("spare outputs open", not driven, "no spare output is connected"
+                  if not driven else f"{len(driven)} connected, such as {driven[0]}")
+
+    # Measure the reach from every register to a cluster with a flop
+    flop_clusters = []
+    for cells in clusters.values():
+        if any(cell[1].startswith(("SDF", "DFF")) for cell in cells.values()):
+            xs = [cell[2] for cell in cells.values()]
+            ys = [cell[3] for cell in cells.values()]
+            flop_clusters.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    worst = (0.0, None)
+    registers = 0
+    for name, (master, x, y, orientation, status) in design["components"].items():
+        if is_spare(name, prefix) or x is None or not master.startswith(("SDF", "DFF")):
+            continue
+        registers += 1
+        width, height = masters[master]["size"]
+        cx, cy = x + width / 2, y + height / 2
+        distance = min((((cx - fx) ** 2 + (cy - fy) ** 2) ** 0.5 for fx, fy in flop_clusters), default=float("inf"))
+        if distance > worst[0]:
+            worst = (distance, name)
+    checks.report("spare reach", registers and worst[0] <= reach,
+                  f"{registers} registers, the farthest {worst[0]:.1f} um from a cluster with a flop "
+                  f"(at most {reach:.0f}): {worst[1]}")
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -192,6 +307,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="the design at the start of placement")
     parser.add_argument("--def", dest="placed_def", required=True, help="the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--only", nargs="+", choices=GROUPS, default=GROUPS,
+                        help="groups of checks to run, all by default")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -202,119 +319,133 @@ def main():
     checks = Checks()
     print(f"check_floorplan: {args.level}")
 
-    # Utilization at the start of placement
-    target = float(settings["FLOORPLAN_UTILIZATION"])
-    tolerance = float(settings.get("FLOORPLAN_UTILIZATION_TOLERANCE", "2"))
     area, core = utilization(floorplan, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    percent = 100.0 * area / core_area
-    checks.report("utilization", abs(percent - target) <= tolerance,
-                  f"{percent:.1f}% at the start of placement, target {target:.0f} +- {tolerance:.0f}, "
-                  f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
-    placed_area, _ = utilization(placed, masters)
-    print(f"  ----  {'placed':22s} {100.0 * placed_area / core_area:.1f}% after placement and repair")
+
+    # Utilization at the start of placement
+    if "utilization" in args.only:
+        target = float(settings["FLOORPLAN_UTILIZATION"])
+        tolerance = float(settings.get("FLOORPLAN_UTILIZATION_TOLERANCE", "2"))
+        percent = 100.0 * area / core_area
+        spare_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
+                         for n, c in floorplan["components"].items() if is_spare(n, settings.get("SPARE_PREFIX", "")))
+        checks.report("utilization", abs(percent - target) <= tolerance,
+                      f"{percent:.1f}% at the start of placement ({100.0 * (area - spare_area) / core_area:.1f}% "
+                      f"without the spares), target {target:.0f} +- {tolerance:.0f}, "
+                      f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+        placed_area, _ = utilization(placed, masters)
+        print(f"  ----  {'placed':22s} {100.0 * placed_area / core_area:.1f}% after placement and repair")
 
     # Check macro orientation, grid and place
-    allowed = settings.get("MACRO_ORIENTATIONS", "R0 MY").split()
-    site_width = float(settings.get("SITE_WIDTH", "0.054"))
-    row_height = float(settings.get("ROW_HEIGHT", "0.27"))
-    macros = {n: c for n, c in placed["components"].items() if masters[c[0]]["class"] == "BLOCK"}
-    bad = []
-    for name, (master, x, y, orientation, status) in macros.items():
-        width, height = masters[master]["size"]
-        on_grid = abs(((x - core[0]) / site_width) - round((x - core[0]) / site_width)) < 1e-3 \
-            and abs(((y - core[1]) / row_height) - round((y - core[1]) / row_height)) < 1e-3
-        inside = x >= core[0] - 1e-6 and y >= core[1] - 1e-6 and x + width <= core[2] + 1e-6 and y + height <= core[3] + 1e-6
-        if DEF_ORIENTATIONS.get(orientation) not in allowed or not on_grid or not inside or status != "FIXED":
-            bad.append(f"{name} {DEF_ORIENTATIONS.get(orientation)} {status} grid={bool(on_grid)} inside={bool(inside)}")
-    checks.report("macro orientation", not bad, f"{len(macros)} macros in {' '.join(allowed)}, fixed, on the grid"
-                  if not bad else "; ".join(bad[:4]))
+    if "macros" in args.only:
+        allowed = settings.get("MACRO_ORIENTATIONS", "R0 MY").split()
+        site_width = float(settings.get("SITE_WIDTH", "0.054"))
+        row_height = float(settings.get("ROW_HEIGHT", "0.27"))
+        macros = {n: c for n, c in placed["components"].items() if masters[c[0]]["class"] == "BLOCK"}
+        bad = []
+        for name, (master, x, y, orientation, status) in macros.items():
+            width, height = masters[master]["size"]
+            on_grid = abs(((x - core[0]) / site_width) - round((x - core[0]) / site_width)) < 1e-3 \
+                and abs(((y - core[1]) / row_height) - round((y - core[1]) / row_height)) < 1e-3
+            inside = x >= core[0] - 1e-6 and y >= core[1] - 1e-6 and x + width <= core[2] + 1e-6 and y + height <= core[3] + 1e-6
+            if DEF_ORIENTATIONS.get(orientation) not in allowed or not on_grid or not inside or status != "FIXED":
+                bad.append(f"{name} {DEF_ORIENTATIONS.get(orientation)} {status} grid={bool(on_grid)} inside={bool(inside)}")
+        checks.report("macro orientation", not bad, f"{len(macros)} macros in {' '.join(allowed)}, fixed, on the grid"
+                      if not bad else "; ".join(bad[:4]))
 
-    # Check keep-outs and row pieces
-    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
-    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
-    least_row = float(settings.get("ROW_MIN_WIDTH", "14"))
-    boxes = []
-    for master, x, y, orientation, status in macros.values():
-        width, height = masters[master]["size"]
-        boxes.append((x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y))
-    intruders = []
-    for name, (master, x, y, orientation, status) in placed["components"].items():
-        if masters[master]["class"] == "BLOCK" or x is None:
-            continue
-        width, height = masters[master]["size"]
-        for box in boxes:
-            if x < box[2] - 1e-6 and x + width > box[0] + 1e-6 and y < box[3] - 1e-6 and y + height > box[1] + 1e-6:
-                intruders.append(name)
-                break
-    checks.report("keep-outs", not intruders, f"no cell within {halo_x} x {halo_y} um of a macro"
-                  if not intruders else f"{len(intruders)} cells in macro halos, such as {intruders[0]}")
-    narrow = [(x, y, w) for x, y, w in floorplan["rows"] if w < least_row - 1e-6]
-    checks.report("row pieces", not narrow, f"every row piece at least {least_row} um wide"
-                  if not narrow else f"{len(narrow)} pieces narrower, such as {narrow[0][2]:.2f} um at ({narrow[0][0]}, {narrow[0][1]})")
+        # Check keep-outs and row pieces
+        halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+        halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+        least_row = float(settings.get("ROW_MIN_WIDTH", "14"))
+        boxes = []
+        for master, x, y, orientation, status in macros.values():
+            width, height = masters[master]["size"]
+            boxes.append((x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y))
+        intruders = []
+        for name, (master, x, y, orientation, status) in placed["components"].items():
+            if masters[master]["class"] == "BLOCK" or x is None:
+                continue
+            width, height = masters[master]["size"]
+            for box in boxes:
+                if x < box[2] - 1e-6 and x + width > box[0] + 1e-6 and y < box[3] - 1e-6 and y + height > box[1] + 1e-6:
+                    intruders.append(name)
+                    break
+        checks.report("keep-outs", not intruders, f"no cell within {halo_x} x {halo_y} um of a macro"
+                      if not intruders else f"{len(intruders)} cells in macro halos, such as {intruders[0]}")
+        narrow = [(x, y, w) for x, y, w in floorplan["rows"] if w < least_row - 1e-6]
+        checks.report("row pieces", not narrow, f"every row piece at least {least_row} um wide"
+                      if not narrow else f"{len(narrow)} pieces narrower, such as {narrow[0][2]:.2f} um at ({narrow[0][0]}, {narrow[0][1]})")
 
     # Pin sides
-    sides = settings.get("PIN_SIDES", "S").split()
-    die = placed["die"]
-    wrong = []
-    for name, pin in placed["pins"].items():
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if pin["location"] is None:
-            wrong.append(f"{name} unplaced")
-            continue
-        x, y = pin["location"]
-        edges = {"S": abs(y - die[1]), "N": abs(y - die[3]), "W": abs(x - die[0]), "E": abs(x - die[2])}
-        side = min(edges, key=edges.get)
-        if side not in sides or edges[side] > 1.0:
-            wrong.append(f"{name} on {side}")
-    signal_pins = sum(1 for p in placed["pins"].values() if p["use"] not in ("POWER", "GROUND"))
-    checks.report("pin sides", not wrong, f"{signal_pins} signal pins on {' '.join(sides)}"
-                  if not wrong else f"{len(wrong)} elsewhere, such as {wrong[0]}")
+    if "pins" in args.only:
+        sides = settings.get("PIN_SIDES", "S").split()
+        die = placed["die"]
+        wrong = []
+        for name, pin in placed["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["location"] is None:
+                wrong.append(f"{name} unplaced")
+                continue
+            x, y = pin["location"]
+            edges = {"S": abs(y - die[1]), "N": abs(y - die[3]), "W": abs(x - die[0]), "E": abs(x - die[2])}
+            side = min(edges, key=edges.get)
+            if side not in sides or edges[side] > 1.0:
+                wrong.append(f"{name} on {side}")
+        signal_pins = sum(1 for p in placed["pins"].values() if p["use"] not in ("POWER", "GROUND"))
+        checks.report("pin sides", not wrong, f"{signal_pins} signal pins on {' '.join(sides)}"
+                      if not wrong else f"{len(wrong)} elsewhere, such as {wrong[0]}")
 
     # Scan chains
-    chains_in = {}
-    chains_out = {}
-    for name in placed["pins"]:
-        match = re.match(r"scan_in\\?\[(\d+)\\?\]$", name)
-        if match:
-            chains_in[int(match.group(1))] = placed["pin_net"].get(("PIN", name))
-        match = re.match(r"scan_out\\?\[(\d+)\\?\]$", name)
-        if match:
-            chains_out[int(match.group(1))] = name
-    expected = int(settings.get("SCAN_CHAINS", "4"))
-    block_length = int(settings.get("SCAN_BLOCK_CHAIN_LENGTH", "0"))
-    chains, scan_flops = trace_chains(placed, masters, chains_in, chains_out, block_length)
-    lengths = [len(order) for _, order, _ in chains]
-    stitched = sum(1 for _, order, _ in chains for name in order if name in scan_flops)
-    complete = [ended is not None for _, _, ended in chains]
-    checks.report("chain count", len(chains) == expected and all(complete),
-                  f"{len(chains)} chains, {sum(complete)} reach their scan_out, {expected} expected")
-    spread = 100.0 * (max(lengths) - min(lengths)) / max(max(lengths), 1) if lengths else 100.0
-    balance = float(settings.get("SCAN_BALANCE", "10"))
-    checks.report("chain lengths", lengths and spread <= balance and stitched == len(scan_flops),
-                  f"lengths {' '.join(map(str, lengths))} ({spread:.1f}% apart, at most {balance:.0f}), "
-                  f"{stitched} of {len(scan_flops)} scan flops")
-    pattern = settings.get("SCAN_NO_END_PATTERN", "")
-    bad_ends = [order[-1] for _, order, _ in chains if order and pattern and fnmatch.fnmatch(order[-1].replace("\\", ""), pattern)]
-    checks.report("chain ends", not bad_ends, "no chain ends on a synchronizer's first stage"
-                  if not bad_ends else f"{' '.join(bad_ends)}")
+    if "chains" in args.only:
+        chains_in = {}
+        chains_out = {}
+        for name in placed["pins"]:
+            match = re.match(r"scan_in\\?\[(\d+)\\?\]$", name)
+            if match:
+                chains_in[int(match.group(1))] = placed["pin_net"].get(("PIN", name))
+            match = re.match(r"scan_out\\?\[(\d+)\\?\]$", name)
+            if match:
+                chains_out[int(match.group(1))] = name
+        expected = int(settings.get("SCAN_CHAINS", "4"))
+        block_length = int(settings.get("SCAN_BLOCK_CHAIN_LENGTH", "0"))
+        chains, scan_flops = trace_chains(placed, masters, chains_in, chains_out, block_length,
+                                          settings.get("SPARE_PREFIX", ""))
+        lengths = [len(order) for _, order, _ in chains]
+        stitched = sum(1 for _, order, _ in chains for name in order if name in scan_flops)
+        complete = [ended is not None for _, _, ended in chains]
+        checks.report("chain count", len(chains) == expected and all(complete),
+                      f"{len(chains)} chains, {sum(complete)} reach their scan_out, {expected} expected")
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(max(lengths), 1) if lengths else 100.0
+        balance = float(settings.get("SCAN_BALANCE", "10"))
+        checks.report("chain lengths", lengths and spread <= balance and stitched == len(scan_flops),
+                      f"lengths {' '.join(map(str, lengths))} ({spread:.1f}% apart, at most {balance:.0f}), "
+                      f"{stitched} of {len(scan_flops)} scan flops")
+        pattern = settings.get("SCAN_NO_END_PATTERN", "")
+        bad_ends = [order[-1] for _, order, _ in chains if order and pattern and fnmatch.fnmatch(order[-1].replace("\\", ""), pattern)]
+        checks.report("chain ends", not bad_ends, "no chain ends on a synchronizer's first stage"
+                      if not bad_ends else f"{' '.join(bad_ends)}")
+
+    # Spare clusters
+    if "spares" in args.only:
+        check_spares(checks, placed, masters, settings)
 
     # Routing layers against the specification's limits
-    routing = limits.get("routing", {})
-    top_layer = routing.get("top_layer")
-    top_supply = routing.get("top_supply_layer")
-    flow_top = settings.get("MAX_ROUTING_LAYER")
-    rank = LAYER_ORDER.index
-    pin_layers = {p["layer"] for p in placed["pins"].values() if p["use"] not in ("POWER", "GROUND") and p["layer"]}
-    supply_pin_layers = {p["layer"] for p in placed["pins"].values() if p["use"] in ("POWER", "GROUND") and p["layer"]}
-    layers_ok = (top_layer is not None and flow_top is not None and rank(flow_top) <= rank(top_layer)
-                 and all(rank(l) <= rank(top_layer) for l in pin_layers | placed["signal_layers"])
-                 and all(rank(l) <= rank(top_supply) for l in placed["special_layers"] | supply_pin_layers))
-    checks.report("routing layers", layers_ok,
-                  f"signals up to {flow_top} (limit {top_layer}), pins on {' '.join(sorted(pin_layers))}, "
-                  f"supplies up to {max(placed['special_layers'] | supply_pin_layers, key=rank, default='none')} "
-                  f"(limit {top_supply})")
+    if "layers" in args.only:
+        routing = limits.get("routing", {})
+        top_layer = routing.get("top_layer")
+        top_supply = routing.get("top_supply_layer")
+        flow_top = settings.get("MAX_ROUTING_LAYER")
+        rank = LAYER_ORDER.index
+        pin_layers = {p["layer"] for p in placed["pins"].values() if p["use"] not in ("POWER", "GROUND") and p["layer"]}
+        supply_pin_layers = {p["layer"] for p in placed["pins"].values() if p["use"] in ("POWER", "GROUND") and p["layer"]}
+        layers_ok = (top_layer is not None and flow_top is not None and rank(flow_top) <= rank(top_layer)
+                     and all(rank(l) <= rank(top_layer) for l in pin_layers | placed["signal_layers"])
+                     and all(rank(l) <= rank(top_supply) for l in placed["special_layers"] | supply_pin_layers))
+        checks.report("routing layers", layers_ok,
+                      f"signals up to {flow_top} (limit {top_layer}), pins on {' '.join(sorted(pin_layers))}, "
+                      f"supplies up to {max(placed['special_layers'] | supply_pin_layers, key=rank, default='none')} "
+                      f"(limit {top_supply})")
 
     if checks.failures:
         print(f"check_floorplan: {args.level}: {checks.failures} of the checks failed", flush=True)

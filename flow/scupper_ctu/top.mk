@@ -92,7 +92,7 @@ top-floorplan: top-synth
 	@$(STAGE) --name top-floorplan --stamp $(TOP_STAMPS)/floorplan \
 	  --inputs $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/plan flow/scupper_ctu/pdn.tcl \
 	    flow/scupper_ctu/bumps.tcl flow/scupper_ctu/pre_floorplan.tcl flow/scupper_ctu/post_floorplan.tcl \
-	    flow/common/scan_swap.tcl \
+	    flow/common/scan_swap.tcl flow/common/spare_cells.tcl \
 	    $(TOP_SDC) $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_POWER_SOURCES) $(TOP_SLICE_LANDINGS) -- \
 	  "$(TOP_FLOW) do-floorplan && grep -h 'FLW-09[0-4]' $(TOP_BUILD)/logs/2_*.log"
@@ -125,6 +125,9 @@ top-place: top-floorplan
 	    $(LAYOUT_VIEWER) flow/scupper_ctu/picture.tcl > $(TOP_BUILD)/logs/3_picture.log 2>&1 && \
 	   $(IMAGE_REDUCE) $(TOP_REPORTS)/placed_large.png -resize 1100x PNG8:$(CURDIR)/$(TOP_IMAGE) && \
 	   ls -l $(TOP_IMAGE)"
+	@$(PYTHON) flow/common/check_floorplan.py --level scupper_ctu --config flow/scupper_ctu/config.mk \
+	  --limits signoff/scupper_ctu.limits.toml --floorplan-def $(TOP_PLACED_DEF) --def $(TOP_PLACED_DEF) \
+	  --lef $(TOP_LAYOUT_LEFS) --only spares layers | tee $(TOP_REPORTS)/check_floorplan.txt
 
 # Settings from the clock tree on
 # Each later stage reads its own settings file, which includes the earlier
