@@ -55,9 +55,9 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R16
      - passes, latency 18 (commit 75d415c)
    * - ``reset_core``
-     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail.
+     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail. Then ``rst_n`` in reverse traffic in slice 1 alone, while slice 1 writes one block and the previous block's rows leave. A ``COMMIT`` written in the reset must fail. After release, ``STATUS`` must show idle alone, with its configuration, mode, bank and error bits at 0, ``CONFIG`` must keep its value, and the reverse blocks sent after a new commit must match the model.
      - R3
-     - passes (commit 75d415c)
+     - passes, the reverse reset included
    * - ``reset_apb``
      - ``presetn`` during a ``STATUS`` read in mid-traffic. Checks that ``CONFIG`` and the holding register clear and the core is untouched.
      - R3

@@ -531,6 +531,7 @@ module ctu_tb;
   bit forward_traffic = 1'b0;
   longint t127_log [$];
   int rows_accepted = 0;
+  int reverse_beats = 0;
   int last_progress = 0;
 
   function automatic longint item_key(int entry, int slot, logic [12:0] tag);
@@ -794,6 +795,7 @@ module ctu_tb;
     end
 
     // reverse beat
+    reverse_beats++;
     head_uid = source_queue[0].uid;
     if (!source_queue[0].begun) begin
       source_queue[0].entry = block_begin(1'b1, source_queue[0].block);
@@ -1097,6 +1099,17 @@ module ctu_tb;
     while (rows_accepted < count) begin
       @(posedge clk);
       if (int'(cycle) - start > 100000) abort("rows never arrived");
+    end
+    #(period_ps / 8);
+  endtask
+
+  task automatic wait_reverse_beats(int count);
+    int start;
+
+    start = int'(cycle);
+    while (reverse_beats < count) begin
+      @(posedge clk);
+      if (int'(cycle) - start > 100000) abort("reverse beats never arrived");
     end
     #(period_ps / 8);
   endtask
@@ -1707,6 +1720,48 @@ module ctu_tb;
     for (int i = 2; i < blocks.size(); i++) enqueue(1'b0, blocks[i]);
     drain("traffic after core reset");
     expect_status("after core reset", STATUS_FRAMING, 1'b0);
+
+    // reverse traffic in slice 1 alone, one block read out while the next is written
+    commit(1'b1, 0, 0);
+    reverse_blocks_of_schema(0, blocks);
+    foreach (blocks[i]) enqueue(1'b1, blocks[i]);
+
+    // Reset 20 beats into the second block, while slice 1 holds part of it in its banks
+    // and lanes and the first block's rows are still leaving.
+    wait_reverse_beats(reverse_beats + 128 + 20);
+    quiet_point();
+    rst_n = 1'b0;
+    $display("ctu_tb: rst_n asserted at cycle %0d, 20 beats into reverse block %0d", cycle, blocks[1]);
+
+    // a commit refused in reset
+    apb_transfer(1'b1, REG_COMMIT, 32'h1, data, error, done);
+    if (!error) fail("COMMIT write during core reset ended without pslverr");
+    hold_minimum();
+
+    // the core must come out idle and unconfigured, with CONFIG kept
+    flush_stream();
+    expect_not_ready = 1'b1;
+    rst_n = 1'b1;
+    $display("ctu_tb: rst_n released at cycle %0d", cycle);
+    apb_transfer(1'b0, REG_STATUS, 32'h0, status, error, done);
+    if (!error) fail("STATUS read with its setup phase in the first pclk cycle after rst_n rose ended without pslverr");
+    read_status(status);
+    if (status[3:0] !== 4'b0000 || status[STATUS_IDLE] !== 1'b1 || status[9:8] !== 2'b00) begin
+      fail($sformatf("STATUS %h after a core reset in reverse traffic, expected idle alone (010)", status));
+    end
+    apb_read(REG_CONFIG, data);
+    if (data[1:0] !== 2'b01) fail($sformatf("CONFIG %h after a core reset, written 1", data));
+    core_cycles(40);
+    expect_not_ready = 1'b0;
+
+    // reverse blocks after the reset, from block 0 again
+    commit(1'b1, 0, 0);
+    foreach (blocks[i]) enqueue(1'b1, blocks[i]);
+    drain("reverse traffic after core reset");
+    read_status(status);
+    if (status[STATUS_IDLE] !== 1'b1 || status[STATUS_PROTOCOL] !== 1'b0) begin
+      fail($sformatf("STATUS %h after reverse traffic", status));
+    end
   endtask
 
   task automatic test_reset_apb();

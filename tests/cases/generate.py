@@ -473,12 +473,14 @@ def case_commit():
 
 def case_release():
     rng = random.Random(606)
-    case = CaseFile("release", "fields only in slice 1, three in every word, then slice 0 alone")
+    case = CaseFile("release", "fields only in slice 1, three in every word, then slice 0 alone, "
+                               "then slice 1 in reverse")
     layout = {(1, w): [3, 3, 2] for w in range(model.WORDS)}
     schema = build_schema(layout, random_nullable(rng, 4), rng)
     case.schema(0, schema, "slice 1 only")
     forward_blocks(case, rng, 0, schema, range(0, 8))
     release_slice_zero(case)
+    release_reverse(case, schema)
     case.write()
 
 
@@ -489,6 +491,14 @@ def release_slice_zero(case):
     schema = build_schema({(0, w): [8] for w in range(1, model.WORDS)}, 0, rng)
     case.schema(1, schema, "slice 0 only, one chunk per read")
     forward_blocks(case, rng, 1, schema, range(20, 23))
+
+
+def release_reverse(case, schema):
+    """Reverse blocks under the slice 1 schema, for a core reset while slice 1 writes a block."""
+    # Draw from a stream of its own, so that the blocks before keep their data.
+    rng = random.Random(608)
+    for block_id in range(100, 103):
+        reverse_case(case, block_id, 0, schema, random_rows(rng))
 
 
 def case_apb():
