@@ -63,6 +63,12 @@ set data_outputs [concat $segment_outputs $status_outputs]
 # Each output feeds one register of the top across its band.
 set_load 5 [all_outputs]
 
+# Output slew
+# The top sees each output through the slice's timing view, which limits the
+# pin to 320 ps, and adds its own wire to the 5 fF above. Held to 250 ps here,
+# a long wire from a flop to its pin is broken by repair inside the slice.
+set_max_transition 250 [all_outputs]
+
 # Port budgets
 # Every port is registered on both sides, so the outside takes 400 ps of the
 # period, counted from the mean clock arrival at the slice's registers.
