@@ -17,33 +17,34 @@ set clearance [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
 # Each entry is a role name and a master. Inputs of the roles listed in
 # SPARE_HIGH_ROLES go to the tie-high cell, all others to the tie-low cell, the
 # flops' clock, data, scan input and scan enable among them.
-set contents {}
-foreach {role master_name} $::env(SPARE_CELLS) {
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 980 "spare cells: no master $master_name"
-  }
-  lappend contents [list $role $master]
-}
 lassign $::env(SPARE_TIE_CELLS) tie_low_name tie_high_name
-set tie_low [$db findMaster $tie_low_name]
-set tie_high [$db findMaster $tie_high_name]
-if {$tie_low eq "NULL" || $tie_high eq "NULL"} {
-  utl::error FLW 981 "spare cells: tie masters not found"
+proc read_contents {pairs tie_low_name tie_high_name} {
+  set db [ord::get_db]
+  set contents {}
+  foreach {role master_name} [concat $pairs [list tie_lo $tie_low_name tie_hi $tie_high_name]] {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 980 "spare cells: no master $master_name"
+    }
+    lappend contents [list $role $master]
+  }
+  return $contents
 }
-lappend contents [list tie_lo $tie_low] [list tie_hi $tie_high]
 
-# Split the cluster into two rows of nearly equal width
-set widths {0 0}
-set halves {{} {}}
-foreach entry [lsort -decreasing -integer -command {apply {{a b} {
-  expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
-}}} $contents] {
-  set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
-  lset halves $side [concat [lindex $halves $side] [list $entry]]
-  lset widths $side [expr {[lindex $widths $side] + [[lindex $entry 1] getWidth]}]
+# Split a cluster into two rows of nearly equal width
+proc split_rows {contents} {
+  set widths {0 0}
+  set halves {{} {}}
+  foreach entry [lsort -decreasing -integer -command {apply {{a b} {
+    expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
+  }}} $contents] {
+    set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+    lset halves $side [concat [lindex $halves $side] [list $entry]]
+    lset widths $side [expr {[lindex $widths $side] + [[lindex $entry 1] getWidth]}]
+  }
+  return [list $halves [tcl::mathfunc::max {*}$widths]]
 }
-set cluster_width [tcl::mathfunc::max {*}$widths]
+lassign [split_rows [read_contents $::env(SPARE_CELLS) $tie_low_name $tie_high_name]] halves cluster_width
 
 # Collect the rows by height
 set row_height 0
@@ -56,23 +57,22 @@ foreach row [$block getRows] {
 }
 
 # Find what the clusters must keep clear of
-# Macros and blockages, grown by the clearance, keep the macros' pin access
-# and the pin register strips free. The core's edges get the same margin.
+# Macros, grown by the clearance, keep their pin access and the pin register
+# strips free, and the core's edges get the same margin. Blockages are kept
+# out as they stand, because the placer may still put registers just inside a
+# soft one, and a cluster at its edge stays within reach of them.
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set keepouts [lmap box $keepouts {
-  lassign $box x0 y0 x1 y1
-  list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]
-}]
 set inner_x0 [expr {[$core xMin] + $clearance}]
 set inner_y0 [expr {[$core yMin] + $clearance}]
 set inner_x1 [expr {[$core xMax] - $clearance}]
