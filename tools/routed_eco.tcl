@@ -1,0 +1,43 @@
+# Timing ECO on a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# Port budgets from the built tree, as after the tree
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Worst slack of one corner and check
+proc worst {corner delay} {
+  set ends [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $ends 0] slack]]
+}
+
+proc report_slacks {title} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  puts "eco: $title: setup [worst slow max] ps at SS, hold [worst fast min] ps at FF, hold [worst slow min] ps at SS"
+}
+
+report_slacks "before"
+
+# Repair on extracted wires, then route and extract again
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+report_slacks "after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Check and save for the filler step
+check_placement
+set faults [check_wiring]
+if {$faults > 0} {
+  utl::error FLW 984 "eco: $faults wiring faults after the repair"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
