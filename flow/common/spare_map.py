@@ -28,15 +28,24 @@ def read_sizes(paths):
     return sizes
 
 
+def read_prefix(path):
+    text = re.sub(r"\\\n\s*", " ", pathlib.Path(path).read_text())
+    match = re.search(r"^\s*(?:export\s+)?SPARE_PREFIX\s*\??=\s*(\S+)\s*$", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"spare map: {path} sets no SPARE_PREFIX")
+    return match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--config", required=True, help="the level's flow settings, which name SPARE_PREFIX")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG file to write")
     args = parser.parse_args()
 
+    prefix = read_prefix(args.config)
     sizes = read_sizes(args.lef)
     text = pathlib.Path(args.def_file).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -66,7 +75,7 @@ def main():
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         w, h = sizes[master]
-        if name.replace("\\", "").startswith(args.prefix):
+        if name.replace("\\", "").startswith(prefix):
             spares.append((x, y, x + w, y + h))
         else:
             fill(x, y, x + w, y + h, MACRO if w > 5 or h > 1 else CELL)

@@ -8,6 +8,15 @@ include $(PROJECT_ROOT)/flow/ctu_slice/cts.mk
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ctu_slice/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
+# Timing ECO on the routed slice
+# The flow's extracted setup slack reads 5 to 14 ps below sign-off's on the
+# slice's worst paths, so a setup margin of 30 ps keeps sign-off's slack
+# above the 30 ps of release 1.0. Hold keeps half the margin of the repair
+# after the tree.
+export ECO_SDC_FILE = $(SLICE_SDC_FILE)
+export ECO_SETUP_MARGIN = 30
+export ECO_HOLD_MARGIN = 7.5
+
 # Finishing
 # The kit has no GDS of the banks, whose abstracts stand in their place.
 # ASAP7 has no metal fill rules in the platform, so only filler and decap

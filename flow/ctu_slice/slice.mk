@@ -137,7 +137,8 @@ slice-cts: slice-place
 	    STAGE_PARASITICS=placement STAGE_REPORT=$(SLICE_REPORTS)/cts_timing.txt > /dev/null && \
 	   cat $(SLICE_REPORTS)/cts_timing.txt"
 
-# Global routing with repair, detailed routing and filler cells
+# Global routing with repair, detailed routing, a timing ECO on extracted
+# wires, and filler cells
 .PHONY: slice-route
 slice-route: slice-cts
 	@$(STAGE) --name slice-global-route --stamp $(SLICE_STAMPS)/global_route \
@@ -153,9 +154,20 @@ slice-route: slice-cts
 	   cat $(SLICE_REPORTS)/global_route_timing.txt"
 	@$(STAGE) --name slice-detail-route --stamp $(SLICE_STAMPS)/detail_route \
 	  --inputs $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_ROUTE_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/5_2_route_pre_eco.odb -- \
+	  "$(SLICE_ROUTE_FLOW) do-5_2_route > /dev/null || { tail -20 $(SLICE_BUILD)/logs/5_2_route.log; exit 1; }; \
+	   cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb; \
+	   grep -h 'DRT-0199' $(SLICE_BUILD)/logs/5_2_route.log | tail -1"
+	@$(STAGE) --name slice-eco --stamp $(SLICE_STAMPS)/eco \
+	  --inputs $(SLICE_RESULTS)/5_2_route_pre_eco.odb $(SLICE_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl \
+	    constraints/ctu_slice.sdc $(SLICE_ROUTE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc -- \
-	  "$(SLICE_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
-	   grep -h 'DRT-0199\|violations\|Design area' $(SLICE_BUILD)/logs/5_2_route.log $(SLICE_BUILD)/logs/5_3_fillcell.log | tail -6"
+	  "$(SLICE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	     { tail -20 $(SLICE_BUILD)/logs/5_4_eco.log; exit 1; }; \
+	   grep -h '^eco:' $(SLICE_BUILD)/logs/5_4_eco.log; \
+	   $(SLICE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null || \
+	     { tail -20 $(SLICE_BUILD)/logs/5_3_fillcell.log; exit 1; }; \
+	   grep -h 'Design area' $(SLICE_BUILD)/logs/5_3_fillcell.log | tail -1"
 
 # Final database, DEF, SPEF, GDS and the routed picture
 .PHONY: slice-final slice-gds
@@ -184,6 +196,11 @@ slice-final: slice-route
 	    $(LAYOUT_VIEWER) flow/common/layout_image.tcl && \
 	   $(IMAGE_REDUCE) $(SLICE_REPORTS)/routed.png doc/images/ctu_slice_routed.png && \
 	   ls -l doc/images/ctu_slice_routed.png"
+	@$(STAGE) --name slice-spare-image --stamp $(SLICE_STAMPS)/spare_image \
+	  --inputs $(SLICE_FINAL_DEF) flow/common/spare_map.py flow/ctu_slice/config.mk \
+	  --outputs doc/images/ctu_slice_spares.png -- \
+	  "$(PYTHON) flow/common/spare_map.py --def $(SLICE_FINAL_DEF) --lef $(SLICE_SYNTH_LEFS) \
+	    --config flow/ctu_slice/config.mk --width 600 --out doc/images/ctu_slice_spares.png"
 
 slice-gds: slice-final
 

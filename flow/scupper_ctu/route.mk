@@ -6,6 +6,13 @@ include $(PROJECT_ROOT)/flow/scupper_ctu/cts.mk
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
+# Timing ECO on the routed top
+# The margins are those of the repair after the tree, halved: the routed
+# slack differs from sign-off's by a few picoseconds, not by ten.
+export ECO_SDC_FILE = $(TOP_SDC_FILE)
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # Finishing
 # The slices' GDS comes from their own flow. The kit has no GDS of the
 # memories, whose abstracts stand in their place. ASAP7 has no metal fill

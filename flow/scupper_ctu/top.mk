@@ -191,10 +191,10 @@ top-route: top-cts
 	   cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 	   grep -h 'DRT-0199' $(TOP_BUILD)/logs/5_2_route.log | tail -1"
 	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc tools/top/routed_eco.tcl \
+	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl \
 	    $(TOP_SDC) $(TOP_TIMING_VIEWS) $(TOP_ROUTE_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/top/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
 	     { tail -20 $(TOP_BUILD)/logs/5_4_eco.log; exit 1; }; \
 	   grep -h '^eco:' $(TOP_BUILD)/logs/5_4_eco.log; \
 	   $(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null || \
@@ -230,6 +230,11 @@ top-final: top-route
 	    $(LAYOUT_VIEWER) flow/scupper_ctu/picture.tcl > $(TOP_BUILD)/logs/6_picture.log 2>&1 && \
 	   $(IMAGE_REDUCE) $(TOP_REPORTS)/routed_large.png -resize 1100x PNG8:$(CURDIR)/$(TOP_ROUTED_IMAGE) && \
 	   ls -l $(TOP_ROUTED_IMAGE)"
+	@$(STAGE) --name top-spare-image --stamp $(TOP_STAMPS)/spare_image \
+	  --inputs $(TOP_FINAL_DEF) flow/common/spare_map.py flow/scupper_ctu/config.mk \
+	  --outputs doc/images/scupper_ctu_spares.png -- \
+	  "$(PYTHON) flow/common/spare_map.py --def $(TOP_FINAL_DEF) --lef $(TOP_LAYOUT_LEFS) \
+	    --config flow/scupper_ctu/config.mk --width 1100 --out doc/images/scupper_ctu_spares.png"
 
 top-gds: top-final
 
