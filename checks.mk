@@ -112,4 +112,41 @@ drc-windows:
 .PHONY: lane-proof
 lane-proof:
 	@rm -rf build/formal/lane_mutants && mkdir -p build/formal
-	sby -f tests/formal/lane_mutants.sby -d build/formal/lane_mutants
+	sby -j 1 -f tests/formal/lane_mutants.sby -d build/formal/lane_mutants
+
+# Proofs that four survivors of the other draws alter no output
+# Each target writes its mutant, a renamed copy of one module, into its own
+# work folder and proves the harness there. PROOF_PATCH=wrong writes the
+# _wrong patch instead, a change that does alter behaviour, so the same
+# target must then fail. The copy goes through standard output because patch
+# refuses an output path through the build link. sby -j 1 keeps each proof to
+# one solver process, where it would run the base case and induction side by
+# side.
+PROOF_PATCH ?= mutant
+MUTANT_PROOFS := proof-readout-count proof-issued-word proof-config-mode proof-beat-push
+PROOF_SUFFIX = $(if $(filter wrong,$(PROOF_PATCH)),_wrong)
+
+proof-readout-count proof-issued-word: PROOF_RTL = rtl/slice/ctu_read_engine.sv
+proof-config-mode: PROOF_RTL = rtl/top/ctu_apb.sv
+proof-beat-push: PROOF_RTL = rtl/top/ctu_null_path.sv
+
+.PHONY: $(MUTANT_PROOFS)
+$(MUTANT_PROOFS): proof-%:
+	@name=$(subst -,_,$*); work=build/formal/$$name; \
+	rm -rf $$work && mkdir -p $$work; \
+	echo "$@: applying $${name}$(PROOF_SUFFIX).patch to $(PROOF_RTL)"; \
+	patch -s -p0 -r $$work/rejected.rej -o - $(PROOF_RTL) tests/formal/$${name}$(PROOF_SUFFIX).patch \
+	  > $$work/$(basename $(notdir $(PROOF_RTL)))_mutant.sv; \
+	sby -j 1 -d $$work/proof tests/formal/$$name.sby
+
+# All five proofs, one at a time, with the verdict of each
+FORMAL_PROOFS = $(if $(PROOF_SUFFIX),,lane-proof) $(MUTANT_PROOFS)
+
+.PHONY: proofs
+proofs:
+	@mkdir -p build/formal
+	@for proof in $(FORMAL_PROOFS); do \
+	  echo "proofs: $$proof"; \
+	  $(MAKE) --no-print-directory $$proof > build/formal/$$proof.log 2>&1 || status=1; \
+	  grep -h 'DONE (' build/formal/$$proof.log || tail -3 build/formal/$$proof.log; \
+	done; exit $${status:-0}
