@@ -360,6 +360,47 @@ The block has 24 scan chains, which cover every flip-flop except those of the re
 
 At the 100 MHz shift clock a full load of 2,453 bits takes 24.5 us.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a functional fix in metal only. They stand in clusters of 19 cells: two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an AO22 (a multiplexer with a spare inverter), two inverters and a buffer in LVT, a NAND2, a NOR2, an inverter and a buffer in SLVT, two scan flops, and a tie-high and a tie-low cell. The specification's floorplan section gives the cells and their drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - clusters
+     - where
+   * - slice
+     - 53
+     - a 24 um grid over the core, and a second grid offset by 12 um east of the banks, where the lane crossbars stand. Every register lies within 20.4 um of a cluster.
+   * - top
+     - 81
+     - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 23.7 um of a cluster.
+
+A spare is named ``spare_cNN_ROLE``, and its cluster's tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Inputs of the NAND2, AOI22, AO22 and inverter roles sit on ``spare_cNN_hi``, all other inputs on ``spare_cNN_lo``, so each flop's clock, data, scan input and scan enable are low. Outputs are open. The cells and the tie nets are marked do-not-touch and placed fixed. The flops are on no clock tree and no scan chain.
+
+To make a fix in metal only, start from the released routed database (``6_final.odb`` of the level) and work in a script that the build runs as a stage of its own:
+
+1. Find the spares near the fix by query, for example every instance whose name matches ``spare_c*`` within some distance of the cells to be changed, and pick from one cluster where you can.
+2. Clear do-not-touch on the chosen cells and on the tie nets that you change (``setDoNotTouch 0``).
+3. Move each used input off its tie net and onto the logic net, and connect the output to its new loads. Leave unused inputs tied. A spare flop takes its clock from the nearest leaf net of the register tree, and its scan input and enable stay low, so it stays out of the chains.
+4. Route the changed nets alone: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each net whose pins changed, ``global_route -end_incremental``, then ``detailed_route``. Do not place or legalize, since every cell must stay where it is.
+5. Write the database, the GDS and the netlist as a new flow variant, and run the level's sign-off on them.
+
+The fix's sign-off configuration includes the level's limits and adds a ``[frozen]`` table against the released database. It keeps the base layers, the placement, the ports, the pins, the pin order and the outline. Every cell that the fix touches is a spare, so ``base_layers`` and ``placement`` hold. A spare flop put on the clock tree changes the tree's sinks, and it is listed under ``except`` with the reason:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/ctu_slice/results/6_final.odb"
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+   except = ["spare_c12_flop_a"]
+   reason = "metal-only fix; spare_c12_flop_a joins the register tree"
+
+Sign-off's equivalence check then compares the changed netlist with the changed RTL, as every fix must.
+
 Hand-off views
 --------------
 

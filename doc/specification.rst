@@ -372,6 +372,88 @@ Pins
 
 Both streams sit on the south edge in the fabric's pin order: the row stream (``in_data[0]`` first, at the west), then ``clk`` and ``rst_n``, then the column stream, 2,168 pins in all. They stand on M5 at 0.192 um (every fourth track) from x = 42.49 to 458.56 um, centred on the edge. Segment s's row bytes then lie at about x = 42.5 + 49.2s to 91.5 + 49.2s um, so each slice's segment enters the band west of or below its slice. The 134 APB and test pins stand on the west edge on M6 at 0.512 um, along the band, APB to the south and test to the north.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late functional fix can be made in metal only. The spares stand in clusters that the floorplan step places and fixes before global placement, with ``flow/common/spare_cells.tcl``. Every cluster holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - roles
+     - cell
+     - use
+   * - ``nand2_a``, ``nand2_b``
+     - ``NAND2x1_ASAP7_75t_L``
+     -
+   * - ``nor2_a``, ``nor2_b``
+     - ``NOR2x1_ASAP7_75t_L``
+     -
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     -
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - the kit's x2 is smaller than its x1
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - with an inverter, a two-input multiplexer, which the kit lacks
+   * - ``inv_a``, ``inv_b``, ``buf``
+     - ``INVx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``nand2_s``, ``nor2_s``, ``inv_s``, ``buf_s``
+     - ``NAND2x1``, ``NOR2x1``, ``INVx4`` and ``BUFx4``, SLVT
+     - for a fix on a path that has no slack to give
+   * - ``flop_a``
+     - ``SDFHx1_ASAP7_75t_L``
+     - the scan swap's flop for synthesis's ``DFFHQNx1``
+   * - ``flop_b``
+     - ``SDFHx2_ASAP7_75t_L`` in the slice, ``SDFHx1_ASAP7_75t_L`` in the top
+     - the flop of the level's worst paths
+   * - ``tie_lo``, ``tie_hi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - the cluster's own constants
+
+The drives and Vt follow the worst paths of release 1.0's routed layouts. Their logic cells are mostly x1 and x2, and SLVT on 42 of the slice's 169 cells and 52 of the top's 436. Their flops are ``SDFHx2`` in the slice and ``SDFHx1`` in the top. A cluster therefore has x1 and x2 gates in LVT, with one SLVT copy of the four most used functions. That makes 4 of its 19 cells SLVT (21%), within the 25% of the Vt mix, and its flops are LVT like every flop of the design.
+
+Each spare is named ``spare_cNN_ROLE`` after its cluster ``spare_cNN``. The inputs of the NAND2, AOI22, AO22 and inverter roles are tied to the cluster's net ``spare_cNN_hi``, from its tie-high cell, and all other inputs to ``spare_cNN_lo``. That includes each flop's clock, data, scan input and scan enable, so the spare flops are off the clock tree and off the scan chains. Outputs stay open. The cells and the two tie nets are marked do-not-touch, so repair neither removes nor resizes them, and the grid script connects their supplies with every other cell's.
+
+The clusters stand on a square grid of pitch P over the core, and on a second grid, offset by half a pitch in both directions, over the level's densest logic. In the slice that is the area east of the banks and over their height, where the lane crossbars stand, and in the top the band south of the slices. Each grid point takes the nearest spot of two abutting rows that is free of taps, stays out of the blockages and keeps a clearance from the core's edges and the macros. The placer may still put registers just inside a soft blockage, such as the top's junction, so clusters may stand at its edge. A point with no such spot within P/2, one over a macro for example, gets no cluster. The clearance is 2.7 um in the slice and 4.32 um (16 rows) in the top, where it keeps the 15-row pin register strips free and still lets a cluster into the channel between the schema store and the bitmap store, beside the APB registers.
+
+On a square grid of pitch P no point is farther than P/√2 from a grid point, and P/2 where the offset grid is added. The pitch is the widest that keeps every register within about 25 um of a cluster with a flop and puts 1 to 2% of the level's cell area in spares. In the slice, P = 30 um gives 34 clusters, 0.86% of the cell area, so the slice takes P = 24 um (17 um and 12 um from a grid point). In the top, P = 24 um gives 114 clusters, 2.0% of the cell area, so the top takes P = 30 um (21 um and 15 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - top
+   * - pitch
+     - 24 um
+     - 30 um
+   * - clusters, of which on the offset grid
+     - 53, 18
+     - 81, 32
+   * - spare cells
+     - 1,007
+     - 1,539
+   * - spare area
+     - 124.4 um²
+     - 189.0 um²
+   * - share of the cell area after global routing
+     - 1.3% of 9,323 um²
+     - 1.5% of 12,801 um²
+   * - farthest register from a cluster with a flop
+     - 20.4 um
+     - 23.7 um
+   * - utilization with and without the spares
+     - 56.4% and 55.7% at the start of placement, 62.5% and 61.8% after global routing
+     - 73.9% and 73.8% of the core after global routing, with the slices and memories
+
+The figures come from the floorplan check and the global routing report of the layouts of release 1.1 (run record Spare cells). The floorplan check in CI (``flow/common/check_floorplan.py``) holds each level to this plan: the mix of every cluster, fixed placement, every input on its own cluster's tie net, open outputs, and the reach from every register. Sign-off's checks need no entry for the spares at either level: the structure check accepts their tied inputs and open outputs, and equivalence and the RTL check pass with them in the netlist. Size figures elsewhere in this document count no spares. The integration notes say how a fix finds and uses them.
+
 Layers
 ~~~~~~
 

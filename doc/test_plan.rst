@@ -78,7 +78,7 @@ The whole sign-off runs of commit 36c2252 left five mutants alive at the top and
 
 ``tests/formal/`` holds a k-induction proof of the first two over the field table, the read engine and the lanes. The last survivor drops ``!input_ready`` from the commit's drain condition. It is not equal to the design: a commit that starts while ``in_ready`` is high and no row is offered ends one cycle sooner. The interface gives no commit length, so no port-level test can tell the two apart. The pause case of the ``commit`` run was added while this mutant was examined, and it catches a design that loads the new schema mid-block.
 
-Three other draws of each level (seeds 1 to 3) left 14 survivors in the slice and 8 at the top on the earlier bench. The cases added since catch eight of them: a one-byte field in every slot and an 8-byte field behind a slow sink in slice 1 alone (``reverse``), slice 0 alone with a stall late in a block (``release``), fields in slots 6 and 7 behind fewer than four others (``roundtrip``), and the exact reset exits (``reset_core``, ``reset_minimum``). The release record gives each draw's survivors and what answers each one.
+Three other draws of each level (seeds 1 to 3) left 14 survivors in the slice and 8 at the top on the earlier bench. The cases added since catch eight of them: a one-byte field in every slot and an 8-byte field behind a slow sink in slice 1 alone (``reverse``), slice 0 alone with a stall late in a block (``release``), fields in slots 6 and 7 behind fewer than four others (``roundtrip``), and the exact reset exits (``reset_core``, ``reset_minimum``). The release record gives each draw's survivors and what answers each one. Four of the survivors that were first proved on copies of one module are now proved by make targets in ``tests/formal/``: the slice's read-out count bit and issued word capture, and the top's APB mode staging and null-path beat push.
 
 The top's other draws leave two more survivors, which are argued equal to the design but not proved. One inverts the enable of the row-last flag in slice 1's read engine. That flag marks a reverse row, and in reverse mode the top takes ``out_last`` from its own row counter and ignores the slices' last flags. A slice writes rows only in reverse mode, and a commit changes the mode only after every queue has emptied, so no such row leaves in forward mode. The other drops the input and engine terms from slice 0's idle flag. While slice 0 holds a row or chunk, the top's input is still inside that block, or the block still waits for its ``out_last``, or, in forward mode, the other slices, which take the same rows in the same cycles, are busy as well. ``STATUS.idle`` and the commit's drain therefore keep their timing. A probe bound into the RTL for all twelve runs found no slice row in forward mode and no mode change with rows in flight, and no cycle in which the second mutant changes ``STATUS.idle`` or the drain condition.
 
@@ -109,6 +109,9 @@ Project checks
    * - lane proof
      - Proves by k-induction, over the slice's field table, read engine and lanes, that two lane changes drawn as mutants alter no output (``tests/formal/``).
      - passes in 25.5 minutes on one thread (commit 331edc1)
+   * - survivor proofs
+     - Prove that four survivors of the other draws alter no output of the level: the slice's reverse read-out count bit and issued word capture, and the top's APB mode staging and null-path beat push (``make proofs``, ``tests/formal/``). Each harness also runs with a patch that does change the behaviour, and must then fail.
+     - pass; each bad patch fails with a counterexample (run times in the formal proofs' notes)
    * - flat timing
      - Reads both levels' final netlists and parasitics, links the top with the four slices in place and times func and shift at the slow and fast corners. Reports the worst paths that cross a slice boundary, where the two levels' port budgets meet.
      - built (``make flat-timing``). On the sign-off runs of commits c224954 and c61d2b1, paths between registers meet (hold +9.4 ps at FF) and func setup meets by 20.4 ps at SS. Hold from ``out_ready`` into the skid misses by 9.8 ps in func and 2.0 ps in shift at FF, listed in the pending list
