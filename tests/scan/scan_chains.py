@@ -202,6 +202,15 @@ def read_block_table(path):
     return chains
 
 
+def spare_prefix(path):
+    """SPARE_PREFIX of the level's flow settings."""
+    text = re.sub(r"\\\n\s*", " ", open(path).read())
+    match = re.search(r"^\s*(?:export\s+)?SPARE_PREFIX\s*\??=\s*(\S+)\s*$", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"scan chains: {path} sets no SPARE_PREFIX")
+    return match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a layout netlist")
     parser.add_argument("--netlist", required=True)
@@ -210,6 +219,7 @@ def main():
     parser.add_argument("--block", nargs="*", default=[], help="MODULE=TABLE of a hardened block's chains")
     parser.add_argument("--table", required=True, help="chain table to write")
     parser.add_argument("--include", required=True, help="testbench include to write")
+    parser.add_argument("--config", required=True, help="the level's flow settings, which name SPARE_PREFIX")
     args = parser.parse_args()
 
     # Remove the last run's outputs, so that a failed trace leaves none
@@ -255,10 +265,17 @@ def main():
         via = f" through {', '.join(through)}" if through else ""
         print(f"scan chains: chain {index:2d} has {flops} flops and {inversions} inversions{via}")
 
-    # Every scan flop must sit on a chain
+    # Every scan flop but the spares must sit on a chain
+    prefix = spare_prefix(args.config)
     scan_flops = {instance.name for instance in instances if SCAN_FLOP.match(instance.master)}
-    off_chain = scan_flops - on_chains
-    print(f"scan chains: {len(scan_flops)} scan flops in the netlist, {len(on_chains)} on the traced chains")
+    spares = {name for name in scan_flops if name.startswith(prefix)}
+    on_spares = spares & on_chains
+    if on_spares:
+        print(f"scan chains: FAIL {len(on_spares)} spare flops on a chain, such as {sorted(on_spares)[0]}")
+        failed = True
+    off_chain = scan_flops - spares - on_chains
+    print(f"scan chains: {len(scan_flops)} scan flops in the netlist, {len(spares)} of them spares, "
+          f"{len(on_chains)} on the traced chains")
     if off_chain and not failed:
         print(f"scan chains: FAIL {len(off_chain)} scan flops on no chain, such as {sorted(off_chain)[0]}")
         failed = True
