@@ -59,6 +59,7 @@ sim-netlist-top: top-final
 scan-chains-slice: sim-netlist-slice
 	@mkdir -p $(SCAN_WORK)/ctu_slice
 	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_SLICE_NETLIST) --top ctu_slice --hold scan_en=1 \
+	  --config flow/ctu_slice/config.mk \
 	  --table $(SCAN_WORK)/ctu_slice/chains.txt --include $(SCAN_WORK)/ctu_slice/chains.svh
 
 scan-shift-slice: scan-chains-slice cell-models
@@ -68,6 +69,7 @@ scan-shift-top: scan-chains-slice sim-netlist-top cell-models
 	@mkdir -p $(SCAN_WORK)/scupper_ctu
 	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top scupper_ctu \
 	  --hold test_mode=1 scan_en=1 --block ctu_slice=$(SCAN_WORK)/ctu_slice/chains.txt \
+	  --config flow/scupper_ctu/config.mk \
 	  --table $(SCAN_WORK)/scupper_ctu/chains.txt --include $(SCAN_WORK)/scupper_ctu/chains.svh
 	$(call SCAN_SHIFT_RUN,scupper_ctu,+define+SCAN_TOP,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
 
