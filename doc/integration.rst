@@ -139,7 +139,7 @@ The block's IR figures assume bumps on one 50 um grid centred on the outline, 10
      - VDD
      - VSS
 
-The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.0 (commit dbfa2b4) carries 438 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.2 mV on VDD and 9.8 mV on VSS, within the top's share. The run reads 15.6 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.4 mV on VDD and 8.5 mV on VSS (``make ir-feed``). The slice's run reads 0.597% on VSS at 88.8 mW.
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit b264f4a) carries 446 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 10.1 mV on VSS, within the top's share. The run reads 16.0 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.8 mV on VDD and 8.6 mV on VSS (``make ir-feed``). The slice's run reads 0.698% on VSS at 90.8 mW.
 
 The two levels' drops add at the slices' cells. The table takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
 
@@ -335,7 +335,7 @@ Modes and test
      - 0
      - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
 
-The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.0, commit dbfa2b4) meets hold by 93.7 ps from the APB domain to the core and by 72.0 ps from the core to the APB domain at FF.
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit b264f4a) meets hold by 55.6 ps from the APB domain to the core and by 59.8 ps from the core to the APB domain at FF.
 
 In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
 

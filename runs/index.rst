@@ -142,6 +142,51 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - as 36c2252
      - 0
      - 13,164
+   * - slice with spares, before the routed ECO
+     - 953d5da
+     - final, extracted
+     - +3.9
+     - 0
+     - +11.7
+     - 24 edges of one track
+     - 0
+     - 9,323
+   * - slice, no spares (control, not kept)
+     - 953d5da with the slice's spare step left out
+     - final, extracted
+     - +25.1
+     - 0
+     - +9.0
+     - 22 edges of one track
+     - 0
+     - not read
+   * - slice, release 1.1, clean checkout
+     - b264f4a
+     - sign-off
+     - +40.6
+     - 0
+     - +11.5
+     - 24 edges of one track
+     - 0
+     - 9,448
+   * - top, no spares (control, not kept)
+     - 953d5da with the top's spare step left out
+     - final, extracted
+     - +6.1
+     - 0
+     - +9.9
+     - 458 edges
+     - 0
+     - not read
+   * - top, release 1.1, clean checkout
+     - b264f4a
+     - sign-off
+     - +3.4
+     - 0
+     - +6.8
+     - 374 edges
+     - 0
+     - 12,986
 
 Records
 -------
@@ -159,3 +204,5 @@ Records
    top_ir
    ir_hotspots
    release_1_0
+   spare_cells
+   release_1_1

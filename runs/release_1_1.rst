@@ -1,0 +1,192 @@
+Release 1.1
+===========
+
+Release 1.1 is commit b264f4a. It adds spare cells to both levels as a base-layer change, and a timing ECO on the routed slice, and answers two findings of release 1.0's review. The RTL, the outlines, the limits and the bench's checks are those of release 1.0, and the bench gains one mid-traffic reset. The design is not signed off. The slice signs off, and the top's static IR drop at the slices stays open as a fault of the sign-off command, with the project's own check standing in. Every figure that rests on the typical-only memory views is an estimate. The run record Spare cells explains the changes of the layout and each figure that moved.
+
+Clean-checkout sign-off
+-----------------------
+
+A clean clone of commit b264f4a with an empty build folder first ran ``make top-final`` (both levels to GDS, 18 minutes of stages), and then ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``, which found every flow stage up to date, ran the whole sign-off of each level and then the project's own checks, and ended with exit 0 after 6,741 s (1 h 52 min), beside other runs of the machine. The DEFs of both levels are byte for byte those of the main build of the same commit, from which the run record Spare cells takes its flow figures. The verdict lines, as printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN scupper_ctu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 18 17 18
+
+   * - figure
+     - ``ctu_slice`` 1.0
+     - ``ctu_slice`` 1.1
+     - ``scupper_ctu`` 1.0
+     - ``scupper_ctu`` 1.1
+   * - setup slack at SS, func
+     - +30.4 ps
+     - +40.6 ps
+     - +3.7 ps
+     - +3.4 ps
+   * - hold slack at FF
+     - +11.4 ps
+     - +11.5 ps
+     - +6.7 ps (func), +9.6 ps (shift)
+     - +6.8 ps (func), +7.0 ps (shift)
+   * - static IR drop at 1x, worst rail
+     - 0.597% (4.18 mV, VSS)
+     - 0.698% (4.89 mV, VSS)
+     - 15.6 mV at ``u_slice1``'s centre, open as a fault of the command
+     - 16.0 mV (VDD) at ``u_slice1``'s centre, open as a fault of the command
+   * - power on the workload's streaming window
+     - 88.8 mW
+     - 90.8 mW
+     - 438.4 mW with the four slices
+     - 445.8 mW with the four slices
+   * - cells at synthesis
+     - 45,914
+     - 45,914
+     - 50,426
+     - 50,528
+   * - cells as placed, with the spares
+     - 58,194
+     - 59,397 (1,007 spares)
+     - 81,737
+     - 78,307 (1,539 spares)
+   * - wire length
+     - 654,527 um
+     - 687,252 um
+     - 1,162,480 um
+     - 1,167,021 um
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - mutants caught, all and control
+     - 28 of 30 (1 more proved equal) and 20 of 20
+     - 28 of 30 (1 more proved equal) and 20 of 20
+     - 27 of 30 and 19 of 20
+     - 27 of 30 and 19 of 20
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - result
+   * - ``make targets``
+     - 0 failed: channels 11.99 um (limit 12), SLVT 18.6% of the slice's and 23.3% of the top's cells (limit 25%), 2,168 stream pins on the south edge in the fabric's order
+   * - ``make flat-timing``
+     - PASS, worst +4.6 ps: func setup +4.6 ps at SS and hold +5.1 ps at FF in func and shift; the paths that cross a slice boundary meet setup by 95.1 ps and hold by 5.1 ps (release 1.0: 32.4 ps)
+   * - ``make ir-feed``
+     - PASS: the slices' worst landing reads 8.77 mV on VDD and 8.57 mV on VSS, and the band's worst cell (``clkbuf_leaf_12__019643_`` at 179.2, 4.0 um) 10.60 mV on VDD and 9.94 mV on VSS, against 11.2 mV
+   * - ``make slice-copy-power``
+     - PASS: ``u_slice1``, whose activity the slice's own run takes, is 0.01% below the hottest copy (``u_slice2``, 71.9 mW), against 2%
+   * - ``make four-state``
+     - PASS in the release checkout: no control output unknown in 400 cycles after reset, on the RTL and on the routed netlists
+   * - capture timing (final report of the top's flow)
+     - met: hold +6.9 ps in the core domain, +55.6 ps from APB to core and +59.8 ps from core to APB at FF
+   * - ``make scan-shift``
+     - FAIL at the release commit: the chain trace counted the 106 spare flops of the slice as scan flops on no chain. Commit 9f79925 takes the spares, by their prefix, out of that count and requires them off every chain, and with it the scan shift passed on a build whose DEFs equal the release's: the slice's 4 chains and the top's 24, 2,412 to 2,453 flops, 1.7% apart
+
+IR budget at the slices' worst cells
+------------------------------------
+
+The sum takes the top's worst drop at a slice landing (``make ir-feed``) and the slice's own worst cell (its whole run). It bounds the drop at the slices' cells from above, against the 2.4% (16.8 mV) that the specification shares between the levels. The second sum takes sign-off's own figure at the slices' centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 16 20 16
+
+   * - rail
+     - slice's own worst cell
+     - top's worst landing
+     - sum
+     - sign-off at the slices' centres
+     - sum
+   * - VDD
+     - 3.99 mV
+     - 8.77 mV
+     - 12.76 mV (1.82%)
+     - 15.98 mV
+     - 19.97 mV (2.85%)
+   * - VSS
+     - 4.89 mV
+     - 8.57 mV
+     - 13.46 mV (1.92%)
+     - 15.72 mV
+     - 20.61 mV (2.94%)
+
+With each slice fed at its landings, the sums stay within 16.8 mV, with 3.3 mV to spare (release 1.0: 4.2 mV). With sign-off's centre-fed figure they exceed it by up to 3.8 mV. All are estimates.
+
+Release runs
+------------
+
+From the same checkout, after ``make signoff``, each level ran ``signoff run signoff/NAME.toml --release`` with its own output folder (``build/release/NAME``). The slice's (``-j 4``) ran beside the top's whole run and ended with exit 0 after 2,586 s. The top's (``-j 8``) started once the top's whole run had ended and ended with exit 1 after 4,031 s. The verdict lines, as printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL scupper_ctu (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+At a release an open item fails, and the top's only failing check is its static IR drop, the item that ``signoff/pending`` lists as a fault of the command. Its two items, as printed (the pending reason cut short):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 2282 s
+           fail drop/VDD: 2.2829 % (at most 1.6), 16 mV at u_slice1 (189.132, 160.653) [open: tool: the grid analysis ...]
+           fail drop/VSS: 2.2461 % (at most 1.6), 15.7 mV at u_slice1 (189.126, 159.981) [open: tool: the grid analysis ...]
+
+The pending reason that these runs printed still carried release 1.0's figures, because the release commit predates their refresh in commit d9617bb. The ``record`` check compared each level with the ``runs/signoff.csv`` that the release's own ``make signoff`` had just written.
+
+Review findings of release 1.0
+------------------------------
+
+The four survivors that release 1.0 called proved outside the repository are now proved by make targets beside ``make lane-proof`` (``make proofs``, notes in ``tests/formal/``). ``make proofs`` ran on commit 17c0ec9, whose RTL and proofs are the release's, and ended with exit 0 after 27 minutes, each proof on one thread:
+
+.. code-block:: text
+
+   proofs: lane-proof
+   SBY 14:38:04 [build/formal/lane_mutants] DONE (PASS, rc=0)
+   proofs: proof-readout-count
+   SBY 14:38:24 [build/formal/readout_count/proof] DONE (PASS, rc=0)
+   proofs: proof-issued-word
+   SBY 14:39:04 [build/formal/issued_word/proof] DONE (PASS, rc=0)
+   proofs: proof-config-mode
+   SBY 14:39:05 [build/formal/config_mode/proof] DONE (PASS, rc=0)
+   proofs: proof-beat-push
+   SBY 14:40:30 [build/formal/beat_push/proof] DONE (PASS, rc=0)
+
+``make proofs PROOF_PATCH=wrong`` then ran the same four harnesses on a change that does alter behaviour, and each failed with a counterexample (``DONE (FAIL, rc=2)``), so the target ended with exit 2. Two of the claims hold only in the design's environment, and the notes say so: the slice's read-out count changes the slice's own ``stat_release`` in reverse mode, which the top never reads, and the APB staging relies on the APB protocol's rule that an access phase follows its setup phase.
+
+For the slice's draw with seed 1, the bench's ``reset_core`` run now also asserts ``rst_n`` 20 beats into the second of three reverse blocks in slice 1 alone, while slice 1 writes a block, as the specification asks of every reset. The draw ran again on the release layout (``signoff run signoff/ctu_slice.toml --only mutants --seed 1``) and passed both bars, but its mutant 14 still survives:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 452 s
+           note: survivor 14 (all): rtl/slice/ctu_read_engine.sv:230: '!reset_n || !enable' inverted as the condition of 'if (!reset_n || !enable) begin', in the logic of u_engine.writer_open
+
+The mutant inverts the condition of the flag's clear. The flag is then kept through reset and while the engine is disabled, as the review expected, but it is also cleared in every cycle in which the engine runs, so a reset in traffic finds it clear in both designs. The new check fails on an RTL copy whose flag is only kept through reset, which the earlier bench passed from a zero start, but it does not catch this mutant. The mutant differed from the design in 7 of 12 random start states in the simulator, and sign-off's mutant check starts the bench from a state in which the two agree. It stays listed as a survivor below, with 23 and 25 of the same draw, which release 1.0 argued equal.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` ran in the release checkout after ``make signoff`` and the release runs, with ``runs/signoff.csv`` restored to the commit's copy, and ended with exit 0 after 130 s and 82 s: ``handoff check: 12 reads passed``. Each manifest names commit b264f4a with a clean tree, and its sign-off line reads ``SIGNOFF OPEN`` for the top and ``SIGNOFF PASS`` for the slice, on the GDS that the level's whole run judged. The integration notes still quote the read-back figures and clock arrivals of release 1.0's hand-off build, and they were not compared with this build's.
+
+Known limitations
+-----------------
+
+- The memories have typical Liberty views only. They are timed at every corner with a 10% derate, and power and IR drop take the specification's 2.6 mW for each two-port bank and 1.8 mW for the schema store. Every power and IR figure is an estimate.
+- The kit's extraction rules hold one model, so the SPEF of every corner carries the same values.
+- The top's static IR drop at the slices stays open in sign-off, as a fault of the command, and ``make ir-feed`` stands in. Sign-off version 1.6d gives the same figure as 1.0's version did.
+- Figures that came out worse than release 1.0's, each with its cause in the run record Spare cells: the slice's power (+2.2%) and drop (+0.71 mV), which come with some 1,000 more repair buffers in the layout with spares; the top's power (+7.4 mW, the four slices' share); the top's setup slack (-0.3 ps, a port budget into an output clock gate) and shift-mode hold slack (-2.6 ps); the band's drop (+0.44 mV on VDD, still 0.6 mV inside its limit); the IR sums at the slices' cells (+0.8 mV); the top's SLVT share (23.3%, limit 25%); and the global route's overflow after repair (374 gcell edges over the adjusted capacity at the top, 24 at the slice, all with free tracks). No fix in the layout was found for them in this release.
+- Mutants that survive the release bench are argued or proved equal, except the top's 91, which changes a commit's length by one cycle that the interface does not state, and the slice's 14 of the draw with seed 1, which differs only from some start states.
+
+Not run
+-------
+
+- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above.
+- ``make draws`` and ``make drc-windows`` did not run again for this release. Of the other draws, only the slice's seed 1 ran, for its mutants, as above. Their DRC windows were judged on release 1.0's layout.
