@@ -162,14 +162,14 @@ The four survivors that release 1.0 called proved outside the repository are now
 
 ``make proofs PROOF_PATCH=wrong`` then ran the same four harnesses on a change that does alter behaviour, and each failed with a counterexample (``DONE (FAIL, rc=2)``), so the target ended with exit 2. Two of the claims hold only in the design's environment, and the notes say so: the slice's read-out count changes the slice's own ``stat_release`` in reverse mode, which the top never reads, and the APB staging relies on the APB protocol's rule that an access phase follows its setup phase.
 
-For the slice's draw with seed 1, the bench's ``reset_core`` run now also asserts ``rst_n`` 20 beats into the second of three reverse blocks in slice 1 alone, while slice 1 writes a block, as the specification asks of every reset. The draw ran again on the release layout (``signoff run signoff/ctu_slice.toml --only mutants --seed 1``) and passed both bars, but its mutant 14 still survives:
+For the slice's draw with seed 1, the bench's ``reset_core`` run now also asserts ``rst_n`` 20 beats into the second of three reverse blocks in slice 1 alone, while slice 1 writes a block, as the specification asks of every reset. The draw ran again on commit 17c0ec9, whose RTL and bench are the release's (``signoff run signoff/ctu_slice.toml --only mutants --seed 1``), and passed both bars, but its mutant 14 still survives:
 
 .. code-block:: text
 
    PASS  mutants      2 of 2 items passed, 452 s
            note: survivor 14 (all): rtl/slice/ctu_read_engine.sv:230: '!reset_n || !enable' inverted as the condition of 'if (!reset_n || !enable) begin', in the logic of u_engine.writer_open
 
-The mutant inverts the condition of the flag's clear. The flag is then kept through reset and while the engine is disabled, as the review expected, but it is also cleared in every cycle in which the engine runs, so a reset in traffic finds it clear in both designs. The new check fails on an RTL copy whose flag is only kept through reset, which the earlier bench passed from a zero start, but it does not catch this mutant. The mutant differed from the design in 7 of 12 random start states in the simulator, and sign-off's mutant check starts the bench from a state in which the two agree. It stays listed as a survivor below, with 23 and 25 of the same draw, which release 1.0 argued equal.
+The mutant inverts the condition of the flag's clear. The flag is then kept through reset and while the engine is disabled, as the review expected, but it is also cleared in every cycle in which the engine runs, so a reset in traffic finds it clear in both designs. The new check fails on an RTL copy whose flag is only kept through reset, which the earlier bench passed from a zero start, but it does not catch this mutant. In a probe that ran the bench on the mutant from 12 random start states in the simulator (commit 1d9063d), it differed from the design in 7, and sign-off's mutant check starts the bench from a state in which the two agree. It stays listed as a survivor below, with 23 and 25 of the same draw, which release 1.0 argued equal.
 
 Hand-off views
 --------------
