@@ -188,5 +188,5 @@ Known limitations
 Not run
 -------
 
-- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above.
+- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above. The CI dry run of commit 0bc9618, with the mended trace, ended with 13 passed and 0 failed in 30 minutes.
 - ``make draws`` and ``make drc-windows`` did not run again for this release. Of the other draws, only the slice's seed 1 ran, for its mutants, as above. Their DRC windows were judged on release 1.0's layout.
