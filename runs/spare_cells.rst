@@ -107,6 +107,117 @@ The top's whole run read setup +3.4 ps at SS (release 1.0: +3.7 ps), hold +6.8 p
 
 ``make ir-feed`` passed, with the band's worst cell at 10.60 mV on VDD (release 1.0: 10.16 mV), against 11.2 mV. The worst band pin is now a clock leaf buffer at (179.2, 4.0) um on the south edge, at the congested strip above, and each slice draws 129.7 mA a rail through its landings, 2.2% more than in release 1.0. The landings read 8.77 and 8.57 mV, and the sums at the slices' worst cells 12.76 and 13.46 mV, within the 16.8 mV of both levels' shares. Sign-off's own figure at the slices' centres is 16.0 mV on VDD and 15.7 mV on VSS, and that row stays open as a fault of the command.
 
+Later trials against the figures that moved
+-------------------------------------------
+
+These trials ran on commit a59702e, whose flow files and layouts equal those of commit b264f4a, each with one named change in a scratch checkout at the fixed thread count of 4. Their builds were not kept. Where a trial names a sign-off figure, it comes from ``signoff run signoff/ctu_slice.toml --only power,ir`` (and ``slack`` where given) with the trial's own output folder. Power and IR figures are estimates.
+
+**Where the slice's power goes.** Sign-off's power report of the release's slice splits its 90.8 mW as follows. The banks' 20.8 mW is the specification's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cells
+     - count
+     - switching
+     - total
+   * - logic from synthesis
+     - 35,524
+     - 15.6 mW
+     - 25.1 mW
+   * - repair rebuffers
+     - 7,485
+     - 17.3 mW
+     - 21.3 mW
+   * - registers and clock gates
+     - 10,026
+     - 2.5 mW
+     - 15.0 mW
+   * - clock tree
+     - 650
+     - 3.1 mW
+     - 5.3 mW
+   * - hold buffers
+     - 4,031
+     - 0.4 mW
+     - 1.3 mW
+   * - port buffers, the banks' pins, spares
+     - 1,689
+     - 0.6 mW
+     - 1.9 mW
+
+Most of the power is switching on the nets, and the rebuffers drive the long ones. The layout with spares also has 3.8% more wire than the control without them (687,238 um against 662,013 um after detailed routing).
+
+**The offset grid.** The extra wire comes from the slice's offset grid. Its 18 clusters stand among the lane crossbars east of the banks, the slice's densest logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16 11 11
+
+   * - slice layout
+     - clusters
+     - wire at placement
+     - wire, routed
+     - power
+     - worst drop
+   * - release 1.0, no spares
+     - none
+     - not read
+     - 654,527 um
+     - 88.8 mW
+     - 4.18 mV
+   * - control without spares (commit 953d5da)
+     - none
+     - 538,279 um
+     - 662,013 um
+     - 88.6 mW
+     - 3.74 mV
+   * - release 1.1: P = 24 um and the offset grid
+     - 53
+     - 555,782 um
+     - 687,238 um
+     - 90.8 mW
+     - 4.89 mV
+   * - P = 24 um, no offset grid
+     - 35
+     - 538,118 um
+     - 662,337 um
+     - 89.6 mW
+     - 3.75 mV
+   * - P = 22 um, no offset grid
+     - 40
+     - 544,309 um
+     - 664,704 um
+     - 91.3 mW
+     - 3.74 mV
+   * - P = 20 um, no offset grid
+     - 45
+     - 545,963 um
+     - 672,488 um
+     - not run
+     - not run
+   * - release plan, placement density 0.61
+     - 53
+     - 541,389 um
+     - 673,495 um
+     - not run
+     - not run
+   * - release plan, placement density 0.62
+     - 53
+     - 551,353 um
+     - 681,808 um
+     - not run
+     - not run
+
+Without the offset grid the routed wire returns to the control's length, and the worst drop falls to 3.75 mV, below release 1.0's 4.18 mV. The power does not follow the wire. The grid of 22 um, the widest without an offset grid that puts 1.0% of the cell area in spares (40 clusters, farthest register 16.3 um from a flop), read 91.3 mW on 0.4% more wire than the control, with setup +31.2 ps and hold +12.4 ps at sign-off. The grid of 24 um read 89.6 mW on the control's wire length, but it holds only 0.87% of the cell area, below the plan's 1 to 2%. The same five layouts spread over 88.6 to 91.3 mW without an order in their wire or cluster count, so a change of this size comes with any change of the placement, and no spare plan was found that brings the slice's power under release 1.0's. The release keeps its plan. The plan without the offset grid would lower the slice's drop and its wire, and it is the candidate for the next base-layer build.
+
+**Delay cells for hold.** The slice's hold repair after the tree uses ``BUFx2`` and ``BUFx4``, because the platform bars the kit's ``HB*xp67`` delay cells, which the top frees for the same repair. Freed in the slice too, they replaced 3,604 hold buffers with 3,065 delay cells. The routed slice had 57,735 cells against 58,390 and 681,597 um of wire, but its SLVT share rose from 18.6% to 21.7%, and the hold buffers draw only 1.3 mW in all. It was not kept.
+
+**The top's hold margin.** The top's routed ECO was run with a hold margin of 10 ps instead of 5 ps, on the release's slice. Its hold round inserted 1,398 hold buffers, mostly on the slices' data into the output queues. After routing that round read setup -133 ps and was undone, and a second round kept a hold target of 3.7 ps. The flow then read setup +5.2 ps and hold +4.9 ps at FF (``u_slice3`` into ``g_queue[3]``), against +4.2 and +5.3 ps with the release's margin. It was not kept. Lifting those paths takes the repair before routing, where the wires are still free.
+
+**The top's port window.** After ``out_ready`` (above), the top's tightest setup paths and its tightest func-mode hold paths are stream inputs: ``in_data[19]`` meets setup by 4.4 ps at SS and ``in_data[917]`` hold by 6.8 ps at FF. The stream registers hang behind the clock gate ``u_stream_in.u_pin_gate``. At SS they are clocked 84 ps before the register that the port budget counts from, and at FF 71 ps after it, since the budget's reference and the gated branch scale differently with the corner and the derates. Each stream input therefore carries some 220 ps of hold cells at SS, and any delay that setup gives back, hold loses. Release 1.0 read +3.7 ps of setup and +6.7 ps of hold in func, 10.4 ps together, and release 1.1 reads +3.4 and +6.8 ps, 10.2 ps. Widening that window would mean a clock tree that keeps the gated stream branch at the mean arrival at every corner, which no trial here attempted.
+
 Picture
 -------
 
@@ -145,3 +256,5 @@ Not run
 -------
 
 - The earlier trials of the spare plan (a grid without the offset points, an offset grid without flops, and no clusters over the banks) were built on a machine that was later replaced. Each of them left more endpoints failing at the global route than the plan that was kept. Their builds were lost, so their figures are not quoted.
+- No trial's slice went through the top. The top's IR, power and timing with a slice without the offset grid are not known.
+- The trials at P = 20 um and at the placement densities 0.61 and 0.62 stopped at the routed wire, and the trial at P = 24 um without the offset grid ran only power and IR at sign-off.
