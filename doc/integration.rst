@@ -154,17 +154,17 @@ The two levels' drops add at the slices' cells. The table takes the top's worst 
      - sign-off at the slices' centres
      - sum
    * - VDD
-     - 3.61 mV
-     - 8.38 mV
-     - 12.00 mV (1.71%)
-     - 15.64 mV
-     - 19.25 mV (2.75%)
+     - 3.99 mV
+     - 8.77 mV
+     - 12.76 mV (1.82%)
+     - 15.98 mV
+     - 19.97 mV (2.85%)
    * - VSS
-     - 4.18 mV
-     - 8.46 mV
-     - 12.63 mV (1.80%)
-     - 15.39 mV
-     - 19.57 mV (2.80%)
+     - 4.89 mV
+     - 8.57 mV
+     - 13.46 mV (1.92%)
+     - 15.72 mV
+     - 20.61 mV (2.94%)
 
 These power and drop figures rest on the typical-only memory views and are estimates.
 
@@ -205,7 +205,7 @@ Uncertainty is 20 ps for setup and 8 ps for hold on every clock, with 5% OCV on 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_skid.g_slot[1].output_bits_n[219]`` for ``clk``, ``u_apb.request_data[59]`` for ``apb_clk`` and ``g_queue[0].u_queue.g_entry[1].bits[87]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
+The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[18].row_bits[48]`` for ``clk``, ``u_apb.request_data[42]`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[18].row_bits[35]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
 
 .. list-table::
    :header-rows: 1
@@ -217,42 +217,42 @@ The stream and APB budgets count from the clock's arrival at one reference regis
      - reference register, early to late (ps)
    * - ``clk``
      - SS
-     - 546.3 to 648.7
-     - 603.0 to 696.5
+     - 506.3 to 603.4
+     - 567.3 to 653.4
    * - ``clk``
      - TT
-     - 428.5 to 508.8
-     - 468.8 to 539.9
+     - 394.0 to 470.5
+     - 437.6 to 502.2
    * - ``clk``
      - FF
-     - 362.3 to 434.5
-     - 393.2 to 451.4
+     - 331.9 to 399.9
+     - 365.3 to 418.4
    * - ``pclk``
      - SS
-     - 200.5 to 212.4
-     - 200.4 to 235.0
+     - 189.4 to 204.5
+     - 193.3 to 226.7
    * - ``pclk``
      - TT
-     - 154.6 to 163.2
-     - 154.0 to 179.3
+     - 144.1 to 157.5
+     - 148.3 to 173.0
    * - ``pclk``
      - FF
-     - 128.6 to 136.3
-     - 127.9 to 148.0
+     - 119.0 to 130.8
+     - 122.9 to 142.5
    * - ``scan_clk``
      - SS
      - no view in shift
-     - 535.3 to 622.0
+     - 541.6 to 626.1
    * - ``scan_clk``
      - TT
      - no view in shift
-     - 411.8 to 476.5
+     - 414.0 to 477.1
    * - ``scan_clk``
      - FF
      - no view in shift
-     - 342.1 to 394.7
+     - 343.1 to 394.5
 
-The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of release 1.0 (commit dbfa2b4). Sign-off's own mean arrival over all the top's registers (same run) is 661.1, 514.8 and 432.3 ps for ``clk`` at SS, TT and FF, 216.7, 166.1 and 137.6 ps for ``pclk``, and 586.9, 451.4 and 375.6 ps for ``scan_clk``.
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit b264f4a. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 619.9, 479.3 and 401.0 ps for ``clk`` at SS, TT and FF, 209.2, 160.4 and 133.0 ps for ``pclk``, and 589.7, 451.2 and 374.0 ps for ``scan_clk``.
 
 Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
 
@@ -309,7 +309,7 @@ Timing at the ports
 
 The delays are the time used outside the block, counted from the reference register's arrival above. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
 
-``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock, which the top meets with 441.6 ps to spare at SS in the hand-off read-back. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
+``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit b264f4a meets that bound with 405.0 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
 
 Modes and test
 --------------
@@ -437,14 +437,14 @@ Hand-off views
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view carries the 5% OCV and the memories' 10% derate inside its arcs. The views model func only, so time shift with the netlist, the SPEF and the shift SDC.
 
-The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (216.2 pF on the top against 237.4 pF here, and 125.0 pF on the slice against 134.7 pF).
+The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (218.1 pF on the top against 239.4 pF here, and 134.7 pF on the slice against 144.9 pF, on the layouts of commit b264f4a).
 
 To time the hierarchy flat, link the top's netlist with the slice's netlist and read each copy's parasitics from the slice's SPEF with ``read_spef -path u_sliceN``. To time the block as a cell, use the top's Liberty and LEF views.
 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.0, in the clean checkout of commit dbfa2b4 after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged. The read-back gave the same figures, line for line, as the hand-off build of commit 36c2252, which has the same layout.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit b264f4a, which holds the layouts of release 1.1, in its clean checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged.
 
 .. list-table::
    :header-rows: 1
@@ -453,19 +453,21 @@ Read-back
    * - read
      - result
    * - each GDS in KLayout
-     - ``ctu_slice`` is the only top cell, with 197 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 232 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
+     - ``ctu_slice`` is the only top cell, with 199 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 239 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
    * - top netlist, slice LEF and Liberty, top SPEF, func SDC, all corners
-     - linked with 81,744 instances. Setup +3.3 ps at SS and hold +9.1 ps at FF over all paths, and +3.3 ps and +9.1 ps over the port paths.
+     - linked with 78,314 instances. Setup +4.2 ps at SS and hold +6.9 ps at FF over all paths, and +7.0 ps and +9.1 ps over the port paths.
    * - the same with the shift SDC
-     - setup +3,521.5 ps at SS and hold +9.8 ps at FF
+     - setup +3,525.2 ps at SS and hold +6.9 ps at FF
    * - slice netlist, SPEF and SDC
-     - setup +15.2 ps at SS and hold +11.1 ps at FF in func, hold +11.1 ps at FF in shift
+     - setup +32.2 ps at SS and hold +11.7 ps at FF in func, hold +11.7 ps at FF in shift
    * - top LEF and Liberty alone, in a wrapper of the same ports, one corner a session
-     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +4.8 ps at SS and hold by +5.8 ps at FF (TT +108.5 and +17.0 ps).
+     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +9.0 ps at SS and hold by +8.8 ps at FF (TT +102.4 and +21.3 ps).
    * - slice LEF and Liberty alone
-     - 582 pins, as many as the netlist's port bits. Port paths meet setup by +19.4 ps at SS and hold by +13.7 ps at FF.
+     - 582 pins, as many as the netlist's port bits. Port paths meet setup by +37.1 ps at SS and hold by +14.9 ps at FF.
 
-The models agree with the netlists on the same port paths within 3.5 ps. The top's model is 3.3 ps more pessimistic in hold at FF, and the slice's model is 2.6 ps more optimistic. Sign-off extracts and times with its own tools. For the same top its hold figures are tighter by up to 2.4 ps and its setup figures looser by up to 3.8 ps (setup +3.7 ps at SS, hold +6.7 ps at FF), so allow for that difference. Five drivers of the top read no parasitics. Four of them are carry outputs of full-adder cells whose nets have no load and no wire.
+The models agree with the netlists on the same port paths within 2.1 ps. The top's model is 2.0 ps more optimistic in setup at SS and 0.3 ps more pessimistic in hold at FF, and the slice's model is 2.1 ps more optimistic in hold at FF. Sign-off extracts and times with its own tools. For the same top its hold figures are tighter by up to 1.0 ps, and its setup figures are 0.8 ps tighter at SS but up to 5.2 ps looser at TT and FF (setup +3.4 ps at SS, hold +6.8 ps at FF), so allow for that difference.
+
+The top has 1,382 drivers that read no parasitics, and the slice 916. Of the top's, 1,377 are the open outputs of its spare cells (17 in each of its 81 clusters), which connect to no net, and five are carry outputs of full-adder cells whose nets have no load and no wire. The slice's are the open outputs of its 53 clusters (901) and 15 such carry outputs.
 
 Estimates
 ---------
@@ -475,7 +477,7 @@ The memory macros have typical Liberty views only. They are timed at every corne
 Open and listed items
 ---------------------
 
-The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the clean-checkout build and whole runs of release 1.0 (commit dbfa2b4), which gave the same figures as those of commit 36c2252 on the same layout.
+The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the clean-checkout ``make signoff`` of commit b264f4a, which holds the layouts of release 1.1, and from the hand-off build of that checkout.
 
 .. list-table::
    :header-rows: 1
@@ -485,23 +487,23 @@ The top's IR drop at the slices stays open in sign-off as a fault of the command
      - figure
      - run
    * - top's static IR drop at the slices, open in sign-off as a fault of the command
-     - sign-off reads 15.6 mV on VDD and 15.4 mV on VSS (2.234% and 2.198%) at the slices' centres, against 1.6% (11.2 mV), at 438 mW; drawn at their landings the slices read 8.4 and 8.5 mV, and the band's own cells read 10.2 mV on VDD and 9.8 mV on VSS. Estimate.
+     - sign-off reads 16.0 mV on VDD and 15.7 mV on VSS (2.283% and 2.246%) at the slices' centres, against 1.6% (11.2 mV), at 446 mW; drawn at their landings the slices read 8.8 and 8.6 mV, and the band's own cells read 10.7 mV on VDD and 10.1 mV on VSS. Estimate.
      - top sign-off and ``make ir-feed``
    * - flat timing across the hierarchy
-     - met: worst +3.8 ps (func setup at SS), hold +6.6 ps in func and +9.6 ps in shift at FF
+     - met: worst +4.6 ps (func setup at SS), hold +5.1 ps at FF in func and in shift
      - ``make flat-timing`` on the whole runs
    * - top's sign-off verdict
      - SIGNOFF OPEN, 28 checks pass and ``ir`` is open as above
      - top sign-off
    * - slice's sign-off verdict
-     - SIGNOFF PASS, setup +30.4 ps at SS, hold +11.4 ps at FF, IR 0.597%
+     - SIGNOFF PASS, setup +40.6 ps at SS, hold +11.5 ps at FF, IR 0.698%
      - slice sign-off
    * - top's cell count
-     - 81,737 routed and 50,426 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
+     - 78,307 routed, 1,539 of them spare cells, and 50,528 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
      - top sign-off
    * - memory layout
      - the memory cells in the GDS are empty, because the kit has none
-     - hand-off build, commit dbfa2b4
+     - hand-off build, commit b264f4a
    * - reset and scan arcs in the Liberty views
      - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
-     - hand-off build, commit dbfa2b4
+     - hand-off build, commit b264f4a
