@@ -83,7 +83,10 @@
       "+test=release",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_minimum +verilator+rand+reset+2"
+      "+test=reset_minimum +verilator+rand+reset+2",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,7 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R3
      - passes (commit 75d415c)
    * - ``reset_minimum``
-     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release. The first access takes exactly one wait state, and ``STATUS`` reads idle.
+     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release. The first access takes exactly one wait state, and ``STATUS`` reads idle. The run is repeated from the start states of seeds 2, 3 and 4, since a register that keeps a set value through reset shows only from some start states.
      - R4
      - passes (commit 75d415c)
 
