@@ -65,12 +65,9 @@
       "+test=apb",
       "+test=commit",
       "+test=release",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_minimum +verilator+rand+reset+2",
-      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_minimum +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

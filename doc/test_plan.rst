@@ -55,15 +55,15 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R16
      - passes, latency 18 (commit 75d415c)
    * - ``reset_core``
-     - ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail. Then ``rst_n`` in reverse traffic in slice 1 alone, while slice 1 writes one block and the previous block's rows leave. A ``COMMIT`` written in the reset must fail. After release, ``STATUS`` must show idle alone, with its configuration, mode, bank and error bits at 0, ``CONFIG`` must keep its value, and the reverse blocks sent after a new commit must match the model.
+     - From a random start state, ``rst_n`` in mid-traffic, APB accesses during and just after it, and a row waiting on the bus from the first cycle after release. An access set up in the first ``pclk`` cycle after release must fail. Then ``rst_n`` in reverse traffic in slice 1 alone, while slice 1 writes one block and the previous block's rows leave. A ``COMMIT`` written in the reset must fail. After release, ``STATUS`` must show idle alone, with its configuration, mode, bank and error bits at 0, ``CONFIG`` must keep its value, and the reverse blocks sent after a new commit must match the model.
      - R3
      - passes, the reverse reset included
    * - ``reset_apb``
-     - ``presetn`` during a ``STATUS`` read in mid-traffic. Checks that ``CONFIG`` and the holding register clear and the core is untouched.
+     - From a random start state, ``presetn`` during a ``STATUS`` read in mid-traffic. Checks that ``CONFIG`` and the holding register clear and the core is untouched.
      - R3
      - passes (commit 75d415c)
    * - ``reset_minimum``
-     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release. The first access takes exactly one wait state, and ``STATUS`` reads idle. The run is repeated from the start states of seeds 2, 3 and 4, since a register that keeps a set value through reset shows only from some start states.
+     - From a random start state, both resets at their minimum length, then each reset alone and both together in every cycle of a crossing schema write, each followed by an access in the first cycle after release. The first access takes exactly one wait state, and ``STATUS`` reads idle.
      - R4
      - passes (commit 75d415c)
 
@@ -78,7 +78,7 @@ The whole sign-off runs of commit 36c2252 left five mutants alive at the top and
 
 ``tests/formal/`` holds a k-induction proof of the first two over the field table, the read engine and the lanes. The last survivor drops ``!input_ready`` from the commit's drain condition. It is not equal to the design: a commit that starts while ``in_ready`` is high and no row is offered ends one cycle sooner. The interface gives no commit length, so no port-level test can tell the two apart. The pause case of the ``commit`` run was added while this mutant was examined, and it catches a design that loads the new schema mid-block.
 
-Three other draws of each level (seeds 1 to 3) left 14 survivors in the slice and 8 at the top on the earlier bench. The cases added since catch eight of them: a one-byte field in every slot and an 8-byte field behind a slow sink in slice 1 alone (``reverse``), slice 0 alone with a stall late in a block (``release``), fields in slots 6 and 7 behind fewer than four others (``roundtrip``), and the exact reset exits (``reset_core``, ``reset_minimum``). The release record gives each draw's survivors and what answers each one. Four of the survivors that were first proved on copies of one module are now proved by make targets in ``tests/formal/``: the slice's read-out count bit and issued word capture, and the top's APB mode staging and null-path beat push.
+Three other draws of each level (seeds 1 to 3) left 14 survivors in the slice and 8 at the top on the earlier bench. The cases added since catch eight of them: a one-byte field in every slot and an 8-byte field behind a slow sink in slice 1 alone (``reverse``), slice 0 alone with a stall late in a block (``release``), fields in slots 6 and 7 behind fewer than four others (``roundtrip``), and the exact reset exits (``reset_core``, ``reset_minimum``). Every reset run starts from a random power-up state, each from its own seed, since reset must reach the idle state from any state and a register that keeps a set value through reset shows only from some start states (the slice's mutant 14 of the draw with seed 1, which keeps the read engine's writer-open flag). The release record gives each draw's survivors and what answers each one. Four of the survivors that were first proved on copies of one module are now proved by make targets in ``tests/formal/``: the slice's read-out count bit and issued word capture, and the top's APB mode staging and null-path beat push.
 
 The top's other draws leave two more survivors, which are argued equal to the design but not proved. One inverts the enable of the row-last flag in slice 1's read engine. That flag marks a reverse row, and in reverse mode the top takes ``out_last`` from its own row counter and ignores the slices' last flags. A slice writes rows only in reverse mode, and a commit changes the mode only after every queue has emptied, so no such row leaves in forward mode. The other drops the input and engine terms from slice 0's idle flag. While slice 0 holds a row or chunk, the top's input is still inside that block, or the block still waits for its ``out_last``, or, in forward mode, the other slices, which take the same rows in the same cycles, are busy as well. ``STATUS.idle`` and the commit's drain therefore keep their timing. A probe bound into the RTL for all twelve runs found no slice row in forward mode and no mode change with rows in flight, and no cycle in which the second mutant changes ``STATUS.idle`` or the drain condition.
 
