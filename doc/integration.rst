@@ -139,7 +139,7 @@ The block's IR figures assume bumps on one 50 um grid centred on the outline, 10
      - VDD
      - VSS
 
-The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit b264f4a) carries 446 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 10.1 mV on VSS, within the top's share. The run reads 16.0 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.8 mV on VDD and 8.6 mV on VSS (``make ir-feed``). The slice's run reads 0.698% on VSS at 90.8 mW.
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit a59702e) carries 446 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 10.1 mV on VSS, within the top's share. The run reads 16.0 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.8 mV on VDD and 8.6 mV on VSS (``make ir-feed``). The slice's run reads 0.698% on VSS at 90.8 mW.
 
 The two levels' drops add at the slices' cells. The table takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
 
@@ -252,7 +252,7 @@ The stream and APB budgets count from the clock's arrival at one reference regis
      - no view in shift
      - 343.1 to 394.5
 
-The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit b264f4a. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 619.9, 479.3 and 401.0 ps for ``clk`` at SS, TT and FF, 209.2, 160.4 and 133.0 ps for ``pclk``, and 589.7, 451.2 and 374.0 ps for ``scan_clk``.
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit a59702e. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 619.9, 479.3 and 401.0 ps for ``clk`` at SS, TT and FF, 209.2, 160.4 and 133.0 ps for ``pclk``, and 589.7, 451.2 and 374.0 ps for ``scan_clk``.
 
 Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
 
@@ -309,7 +309,7 @@ Timing at the ports
 
 The delays are the time used outside the block, counted from the reference register's arrival above. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
 
-``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit b264f4a meets that bound with 405.0 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
+``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit a59702e meets that bound with 405.0 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
 
 Modes and test
 --------------
@@ -335,7 +335,7 @@ Modes and test
      - 0
      - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
 
-The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit b264f4a) meets hold by 55.6 ps from the APB domain to the core and by 59.8 ps from the core to the APB domain at FF.
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit a59702e) meets hold by 55.6 ps from the APB domain to the core and by 59.8 ps from the core to the APB domain at FF.
 
 In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
 
@@ -437,14 +437,14 @@ Hand-off views
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view carries the 5% OCV and the memories' 10% derate inside its arcs. The views model func only, so time shift with the netlist, the SPEF and the shift SDC.
 
-The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (218.1 pF on the top against 239.4 pF here, and 134.7 pF on the slice against 144.9 pF, on the layouts of commit b264f4a).
+The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (218.1 pF on the top against 239.4 pF here, and 134.7 pF on the slice against 144.9 pF, on the layouts of commit a59702e).
 
 To time the hierarchy flat, link the top's netlist with the slice's netlist and read each copy's parasitics from the slice's SPEF with ``read_spef -path u_sliceN``. To time the block as a cell, use the top's Liberty and LEF views.
 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit b264f4a, which holds the layouts of release 1.1, in its clean checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.1 (commit a59702e), in its clean checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged. The read-back gave the same figures, line for line, as the hand-off build of commit b264f4a, which has the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +477,7 @@ The memory macros have typical Liberty views only. They are timed at every corne
 Open and listed items
 ---------------------
 
-The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the clean-checkout ``make signoff`` of commit b264f4a, which holds the layouts of release 1.1, and from the hand-off build of that checkout.
+The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the clean-checkout ``make signoff`` of release 1.1 (commit a59702e), and from the hand-off build of that checkout.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ The top's IR drop at the slices stays open in sign-off as a fault of the command
      - top sign-off
    * - memory layout
      - the memory cells in the GDS are empty, because the kit has none
-     - hand-off build, commit b264f4a
+     - hand-off build, commit a59702e
    * - reset and scan arcs in the Liberty views
      - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
-     - hand-off build, commit b264f4a
+     - hand-off build, commit a59702e

@@ -187,6 +187,42 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 374 edges
      - 0
      - 12,986
+   * - slice, release 1.1 cut again, clean checkout
+     - a59702e
+     - sign-off
+     - +40.6
+     - 0
+     - +11.5
+     - 24 edges of one track
+     - 0
+     - 9,448
+   * - top, release 1.1 cut again, clean checkout
+     - a59702e
+     - sign-off
+     - +3.4
+     - 0
+     - +6.8
+     - 374 edges
+     - 0
+     - 12,986
+   * - slice, spares on a 22 um grid without the offset grid (trial, not kept)
+     - a59702e with the slice's spare plan changed
+     - sign-off, slack only
+     - +31.2
+     - 0
+     - +12.4
+     - 27 edges of one track
+     - 0
+     - not read
+   * - top, routed ECO with a 10 ps hold margin (trial, not kept)
+     - a59702e with the top's ECO margin changed
+     - final, extracted
+     - +5.2
+     - 0
+     - +4.9
+     - 374 edges
+     - 0
+     - not read
 
 Records
 -------

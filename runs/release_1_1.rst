@@ -1,12 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit b264f4a. It adds spare cells to both levels as a base-layer change, and a timing ECO on the routed slice, and answers two findings of release 1.0's review. The RTL, the outlines, the limits and the bench's checks are those of release 1.0, and the bench gains one mid-traffic reset. The design is not signed off. The slice signs off, and the top's static IR drop at the slices stays open as a fault of the sign-off command, with the project's own check standing in. Every figure that rests on the typical-only memory views is an estimate. The run record Spare cells explains the changes of the layout and each figure that moved.
+Release 1.1 is commit a59702e. Its layouts are those of commit b264f4a, the release's first commit, byte for byte: the commits between them mend the scan chain trace, refresh the figures of the IR row in ``signoff/pending`` and add records, and change no RTL, constraint, floorplan, grid or flow setting. The release was cut again at a59702e because the project's scan shift failed at b264f4a (see Project checks), and the figures below come from the clean-checkout runs of a59702e. They equal the runs of b264f4a figure for figure. The release adds spare cells to both levels as a base-layer change, and a timing ECO on the routed slice, and answers two findings of release 1.0's review. The RTL, the outlines, the limits and the bench's checks are those of release 1.0, and the bench gains one mid-traffic reset. The design is not signed off. The slice signs off, and the top's static IR drop at the slices stays open as a fault of the sign-off command, with the project's own check standing in. Every figure that rests on the typical-only memory views is an estimate. The run record Spare cells explains the changes of the layout and each figure that moved.
 
 Clean-checkout sign-off
 -----------------------
 
-A clean clone of commit b264f4a with an empty build folder first ran ``make top-final`` (both levels to GDS, 18 minutes of stages), and then ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``, which found every flow stage up to date, ran the whole sign-off of each level and then the project's own checks, and ended with exit 0 after 6,741 s (1 h 52 min), beside other runs of the machine. The DEFs of both levels are byte for byte those of the main build of the same commit, from which the run record Spare cells takes its flow figures. The verdict lines, as printed:
+A clean clone of commit a59702e with an empty build folder first ran ``make top-final`` (both levels to GDS, 17.5 minutes of stages), and then ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``, which found every flow stage up to date, ran the whole sign-off of each level and then the project's own checks, and ended with exit 0 after 7,063 s (1 h 58 min), beside the release runs below. The DEFs of both levels are byte for byte those of the clean-checkout build of commit b264f4a and of the main build, from which the run record Spare cells takes its flow figures, and every figure of both whole runs equals that of b264f4a's runs. The verdict lines, as printed:
 
 .. code-block:: text
 
@@ -90,7 +90,9 @@ Project checks
    * - capture timing (final report of the top's flow)
      - met: hold +6.9 ps in the core domain, +55.6 ps from APB to core and +59.8 ps from core to APB at FF
    * - ``make scan-shift``
-     - FAIL at the release commit: the chain trace counted the 106 spare flops of the slice as scan flops on no chain. Commit 9f79925 takes the spares, by their prefix, out of that count and requires them off every chain, and with it the scan shift passed on a build whose DEFs equal the release's: the slice's 4 chains and the top's 24, 2,412 to 2,453 flops, 1.7% apart
+     - PASS in the release checkout: the slice's 4 chains and the top's 24, 2,412 to 2,453 flops at the ports, 1.7% apart (limit 10%), with the slice's 106 spare flops counted apart and on no chain
+   * - ``make scan-shift`` at commit b264f4a
+     - FAIL: the chain trace counted the 106 spare flops of the slice as scan flops on no chain. Commit 9f79925 takes the spares, by their prefix, out of that count and requires them off every chain, which is why the release was cut again at a59702e
 
 IR budget at the slices' worst cells
 ------------------------------------
@@ -125,7 +127,7 @@ With each slice fed at its landings, the sums stay within 16.8 mV, with 3.3 mV t
 Release runs
 ------------
 
-From the same checkout, after ``make signoff``, each level ran ``signoff run signoff/NAME.toml --release`` with its own output folder (``build/release/NAME``). The slice's (``-j 4``) ran beside the top's whole run and ended with exit 0 after 2,586 s. The top's (``-j 8``) started once the top's whole run had ended and ended with exit 1 after 4,031 s. The verdict lines, as printed:
+From the same checkout, once the flows had built both levels, each level ran ``signoff run signoff/NAME.toml --release`` with its own output folder (``build/release/NAME``), beside ``make signoff``. The slice's (``-j 4``) ended with exit 0 after 2,657 s. The top's (``-j 4``) started once the slice's had ended and ended with exit 1 after 8,155 s, most of it in the DRC windows while the machine ran other jobs. The verdict lines, as printed:
 
 .. code-block:: text
 
@@ -136,11 +138,11 @@ At a release an open item fails, and the top's only failing check is its static 
 
 .. code-block:: text
 
-   FAIL  ir           0 of 2 items passed, 2282 s
+   FAIL  ir           0 of 2 items passed, 2668 s
            fail drop/VDD: 2.2829 % (at most 1.6), 16 mV at u_slice1 (189.132, 160.653) [open: tool: the grid analysis ...]
            fail drop/VSS: 2.2461 % (at most 1.6), 15.7 mV at u_slice1 (189.126, 159.981) [open: tool: the grid analysis ...]
 
-The pending reason that these runs printed still carried release 1.0's figures, because the release commit predates their refresh in commit d9617bb. The ``record`` check compared each level with the ``runs/signoff.csv`` that the release's own ``make signoff`` had just written.
+The ``record`` check compared each level with the ``runs/signoff.csv`` that the release's own ``make signoff`` had just written, which equals the committed copy.
 
 Review findings of release 1.0
 ------------------------------
@@ -169,12 +171,24 @@ For the slice's draw with seed 1, the bench's ``reset_core`` run now also assert
    PASS  mutants      2 of 2 items passed, 452 s
            note: survivor 14 (all): rtl/slice/ctu_read_engine.sv:230: '!reset_n || !enable' inverted as the condition of 'if (!reset_n || !enable) begin', in the logic of u_engine.writer_open
 
-The mutant inverts the condition of the flag's clear. The flag is then kept through reset and while the engine is disabled, as the review expected, but it is also cleared in every cycle in which the engine runs, so a reset in traffic finds it clear in both designs. The new check fails on an RTL copy whose flag is only kept through reset, which the earlier bench passed from a zero start, but it does not catch this mutant. In a probe that ran the bench on the mutant from 12 random start states in the simulator (commit 1d9063d), it differed from the design in 7, and sign-off's mutant check starts the bench from a state in which the two agree. It stays listed as a survivor below, with 23 and 25 of the same draw, which release 1.0 argued equal.
+The mutant inverts the clear of the writer-open flag alone. In the mutant the flag is cleared in every cycle in which the engine runs, and it is kept, or set by a merged write, while the engine is in reset or disabled. The flag feeds only the engine's idle term and through it ``stat_idle``. While the engine runs, the design's flag is set only while the dispatcher or a lane still holds part of the block, which already holds ``stat_idle`` low, and inside the top no merged write reaches a slice in reset or disabled, since a core reset takes the slice's reset, enable and mode down at the same edge and a commit disables the slices only after its drain. The mutant therefore differs only from a power-up state with the flag set: it keeps the flag through the first reset and while the slice stays disabled, ``STATUS`` does not read idle, and the first commit never completes. Sign-off's mutant check ran the one ``reset_minimum`` run from a start state that leaves the flag clear.
+
+After the release, commit 87803ff starts the ``reset_core`` and ``reset_apb`` runs from random start states of their own (seeds 2 and 3), as ``reset_minimum`` already did, since reset must reach the idle state from any power-up state. A first try added three more ``reset_minimum`` runs instead (commit 1a2111e), and caught the mutant too, but sign-off's design check allows at most 12 bench runs and failed it in the CI dry run. With 87803ff the draw with seed 1 catches mutant 14 (``signoff run signoff/ctu_slice.toml --only design,bench,mutants --seed 1``, main build):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        15 of 15 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 419 s
+           note: survivor 23 (all): rtl/slice/ctu_lane.sv:73: the value after 'if (access.width == 4'(w) && n < 4*w) begin' stuck at 1 in 'if (access.width == 4'(w) && n < 4*w) begin', in the logic of g_lane[1].u_lane.gather_valid
+           note: survivor 25 (all): rtl/slice/ctu_lane.sv:73: g_lane[1].u_lane.gather_valid[10] stuck at 1
+
+The survivors left are 23 and 25, which release 1.0 argued equal. With the new start states the bench passes at the top (17 items, design check passing) and gate simulation passes at both levels (24 of 24 items each). With the three added runs of 1a2111e, the default draws kept their bars and coverage (slice 28 of 30 with 1 more proved equal and 20 of 20, top 27 of 30 and 19 of 20, as before); they were not run again with 87803ff. A proof that the mutant alters no output from reset was also written, with a harness of the top's control unit and one slice. Its bad patch failed as it should, but the proof was not decided in runs of 34 and 40 minutes, so it is not in the repository.
 
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-check`` ran in the release checkout after ``make signoff`` and the release runs, with ``runs/signoff.csv`` restored to the commit's copy, and ended with exit 0 after 130 s and 82 s: ``handoff check: 12 reads passed``. Each manifest names commit b264f4a with a clean tree, and its sign-off line reads ``SIGNOFF OPEN`` for the top and ``SIGNOFF PASS`` for the slice, on the GDS that the level's whole run judged. The integration notes still quote the read-back figures and clock arrivals of release 1.0's hand-off build, and they were not compared with this build's.
+``make handoff`` and ``make handoff-check`` ran in the release checkout after ``make signoff`` and the release runs, with ``runs/signoff.csv`` unchanged by the record, and ended with exit 0 after 239 s and 133 s: ``handoff check: 12 reads passed``. Each manifest names commit a59702e with a clean tree, and its sign-off line reads ``SIGNOFF OPEN`` for the top and ``SIGNOFF PASS`` for the slice, on the GDS that the level's whole run judged. Every read-back line equals that of the hand-off build of commit b264f4a, and the integration notes now quote this build. ``make ir-report`` ran in the same checkout and wrote the tables and maps in ``runs/ir``.
 
 Known limitations
 -----------------
@@ -182,11 +196,12 @@ Known limitations
 - The memories have typical Liberty views only. They are timed at every corner with a 10% derate, and power and IR drop take the specification's 2.6 mW for each two-port bank and 1.8 mW for the schema store. Every power and IR figure is an estimate.
 - The kit's extraction rules hold one model, so the SPEF of every corner carries the same values.
 - The top's static IR drop at the slices stays open in sign-off, as a fault of the command, and ``make ir-feed`` stands in. Sign-off version 1.6d gives the same figure as 1.0's version did.
-- Figures that came out worse than release 1.0's, each with its cause in the run record Spare cells: the slice's power (+2.2%) and drop (+0.71 mV), which come with some 1,000 more repair buffers in the layout with spares; the top's power (+7.4 mW, the four slices' share); the top's setup slack (-0.3 ps, a port budget into an output clock gate) and shift-mode hold slack (-2.6 ps); the band's drop (+0.44 mV on VDD, still 0.6 mV inside its limit); the IR sums at the slices' cells (+0.8 mV); the top's SLVT share (23.3%, limit 25%); and the global route's overflow after repair (374 gcell edges over the adjusted capacity at the top, 24 at the slice, all with free tracks). No fix in the layout was found for them in this release.
-- Mutants that survive the release bench are argued or proved equal, except the top's 91, which changes a commit's length by one cycle that the interface does not state, and the slice's 14 of the draw with seed 1, which differs only from some start states.
+- Figures that came out worse than release 1.0's, each with its cause in the run record Spare cells: the slice's power (+2.2%) and drop (+0.71 mV); the top's power (+7.4 mW, the four slices' share); the top's setup slack (-0.3 ps, a port budget into an output clock gate) and shift-mode hold slack (-2.6 ps, the slices' data into the output queues); the band's drop (+0.44 mV on VDD, still 0.6 mV inside its limit); the IR sums at the slices' cells (+0.8 mV); the top's SLVT share (23.3%, limit 25%); and the global route's overflow after repair (374 gcell edges over the adjusted capacity at the top, 24 at the slice, all with free tracks). No fix in the layout was found for them. The later trials in that record show that the slice's offset grid costs 3.8% of its wire and lifts its drop, but that the slice's power spreads over 88.6 to 91.3 mW across five layouts without following the wire, and that the top's routed ECO cannot lift the queue paths' hold.
+- Mutants that survive the release bench are argued or proved equal, except the top's 91, which changes a commit's length by one cycle that the interface does not state, and the slice's 14 of the draw with seed 1, which differs only from a power-up state that sets its flag. The bench after the release (commit 87803ff) catches the latter.
 
 Not run
 -------
 
-- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above. The CI dry run of commit 0bc9618, with the mended trace, ended with 13 passed and 0 failed in 30 minutes.
+- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above. The CI dry run of commit 0bc9618, with the mended trace, ended with 13 passed and 0 failed in 30 minutes. The CI dry run of commit 1a2111e, after the release, failed the design check at both levels, because its bench had 15 runs against sign-off's limit of 12; commit 87803ff mends that.
 - ``make draws`` and ``make drc-windows`` did not run again for this release. Of the other draws, only the slice's seed 1 ran, for its mutants, as above. Their DRC windows were judged on release 1.0's layout.
+- The release runs used the release's bench. The bench runs from the new start states ran on the main build of the same layouts, not in the release checkout.

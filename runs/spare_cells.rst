@@ -3,7 +3,7 @@ Spare cells
 
 Release 1.1 adds spare cells to both levels, so that a later functional fix can be made in metal only. The floorplan step of each level places clusters of 19 spare cells on the grid that the specification's floorplan section derives, fixes them and ties their inputs, before global placement. The flow then runs as before, except that the slice now also gets the routed timing ECO that the top had. This record compares the layouts with release 1.0 and explains what moved.
 
-Unless a row names another run, the figures come from the clean-checkout ``make signoff`` of release 1.1 (commit b264f4a, release record Release 1.1). The flow's figures are those of its final reports, which equal the main build's: both layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
+Unless a row names another run, the figures come from the clean-checkout ``make signoff`` of release 1.1 (commits b264f4a and a59702e, which hold the same layouts and gave the same figures, release record Release 1.1). The flow's figures are those of its final reports, which equal the main build's: both layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
 
 .. list-table::
    :header-rows: 1
