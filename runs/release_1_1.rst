@@ -183,7 +183,7 @@ After the release, commit 87803ff starts the ``reset_core`` and ``reset_apb`` ru
            note: survivor 23 (all): rtl/slice/ctu_lane.sv:73: the value after 'if (access.width == 4'(w) && n < 4*w) begin' stuck at 1 in 'if (access.width == 4'(w) && n < 4*w) begin', in the logic of g_lane[1].u_lane.gather_valid
            note: survivor 25 (all): rtl/slice/ctu_lane.sv:73: g_lane[1].u_lane.gather_valid[10] stuck at 1
 
-The survivors left are 23 and 25, which release 1.0 argued equal. With the new start states the bench passes at the top (17 items, design check passing) and gate simulation passes at both levels (24 of 24 items each). With the three added runs of 1a2111e, the default draws kept their bars and coverage (slice 28 of 30 with 1 more proved equal and 20 of 20, top 27 of 30 and 19 of 20, as before); they were not run again with 87803ff. A proof that the mutant alters no output from reset was also written, with a harness of the top's control unit and one slice. Its bad patch failed as it should, but the proof was not decided in runs of 34 and 40 minutes, so it is not in the repository.
+The survivors left are 23 and 25, which release 1.0 argued equal. With the new start states the bench passes at the top (17 items, design check passing) and gate simulation passes at both levels (24 of 24 items each). The default draws keep their bars and coverage with the bench of 87803ff (slice 28 of 30 with 1 more proved equal and 20 of 20, top 27 of 30 and 19 of 20, the same survivors as before), in the CI dry run below. A proof that the mutant alters no output from reset was also written, with a harness of the top's control unit and one slice. Its bad patch failed as it should, but the proof was not decided in runs of 34 and 40 minutes, so it is not in the repository.
 
 Hand-off views
 --------------
@@ -202,6 +202,6 @@ Known limitations
 Not run
 -------
 
-- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above. The CI dry run of commit 0bc9618, with the mended trace, ended with 13 passed and 0 failed in 30 minutes. The CI dry run of commit 1a2111e, after the release, failed the design check at both levels, because its bench had 15 runs against sign-off's limit of 12; commit 87803ff mends that.
+- The CI dry run of commit d9617bb, from a clean clone with ``.ci/run``, ended with 12 passed and 1 failed: the scan shift, for the reason above. The CI dry run of commit 0bc9618, with the mended trace, ended with 13 passed and 0 failed in 30 minutes. The CI dry run of commit 1a2111e, after the release, failed the design check at both levels, because its bench had 15 runs against sign-off's limit of 12; commit 87803ff mends that. The CI dry run of commit 87803ff, from a clean clone with ``.ci/run`` and an empty HOME, ended with 13 passed and 0 failed in 35 minutes. The commits after it change only records and documents.
 - ``make draws`` and ``make drc-windows`` did not run again for this release. Of the other draws, only the slice's seed 1 ran, for its mutants, as above. Their DRC windows were judged on release 1.0's layout.
 - The release runs used the release's bench. The bench runs from the new start states ran on the main build of the same layouts, not in the release checkout.
