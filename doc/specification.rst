@@ -419,9 +419,9 @@ The drives and Vt follow the worst paths of release 1.0's routed layouts. Their 
 
 Each spare is named ``spare_cNN_ROLE`` after its cluster ``spare_cNN``. The inputs of the NAND2, AOI22, AO22 and inverter roles are tied to the cluster's net ``spare_cNN_hi``, from its tie-high cell, and all other inputs to ``spare_cNN_lo``. That includes each flop's clock, data, scan input and scan enable, so the spare flops are off the clock tree and off the scan chains. Outputs stay open. The cells and the two tie nets are marked do-not-touch, so repair neither removes nor resizes them, and the grid script connects their supplies with every other cell's.
 
-The clusters stand on a square grid of pitch P over the core, and on a second grid, offset by half a pitch in both directions, over the level's densest logic. In the slice that is the area east of the banks and over their height, where the lane crossbars stand, and in the top the band south of the slices. Each grid point takes the nearest spot of two abutting rows that is free of taps, stays out of the blockages and keeps a clearance from the core's edges and the macros. The placer may still put registers just inside a soft blockage, such as the top's junction, so clusters may stand at its edge. A point with no such spot within P/2, one over a macro for example, gets no cluster. The clearance is 2.7 um in the slice and 4.32 um (16 rows) in the top, where it keeps the 15-row pin register strips free and still lets a cluster into the channel between the schema store and the bitmap store, beside the APB registers.
+The clusters stand on a square grid of pitch P over the core. In the top a second grid, offset by half a pitch in both directions, covers the band south of the slices, the top's densest logic. The slice has no offset grid. In the first layout of release 1.1 one covered the lane crossbars east of the banks, and its 18 clusters there lengthened the slice's routed wires by 3.8% and raised its worst drop from 3.74 to 4.89 mV against a control layout without spares, while the grid alone already reached every register (run record Spare cells). Each grid point takes the nearest spot of two abutting rows that is free of taps, stays out of the blockages and keeps a clearance from the core's edges and the macros. The placer may still put registers just inside a soft blockage, such as the top's junction, so clusters may stand at its edge. A point with no such spot within P/2, one over a macro for example, gets no cluster. The clearance is 2.7 um in the slice and 4.32 um (16 rows) in the top, where it keeps the 15-row pin register strips free and still lets a cluster into the channel between the schema store and the bitmap store, beside the APB registers.
 
-On a square grid of pitch P no point is farther than P/√2 from a grid point, and P/2 where the offset grid is added. The pitch is the widest that keeps every register within about 25 um of a cluster with a flop and puts 1 to 2% of the level's cell area in spares. In the slice, P = 30 um gives 34 clusters, 0.86% of the cell area, so the slice takes P = 24 um (17 um and 12 um from a grid point). In the top, P = 24 um gives 114 clusters, 2.0% of the cell area, so the top takes P = 30 um (21 um and 15 um).
+On a square grid of pitch P no point is farther than P/√2 from a grid point, and P/2 where the offset grid is added. The pitch is the widest that keeps every register within about 25 um of a cluster with a flop and puts 1 to 2% of the level's cell area in spares. In the slice, P = 24 um gives 35 clusters, 0.87% of the cell area, so the slice takes P = 22 um (16 um from a grid point). In the top, P = 24 um gives 114 clusters, 2.0% of the cell area, so the top takes P = 30 um (21 um and 15 um).
 
 .. list-table::
    :header-rows: 1

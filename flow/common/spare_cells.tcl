@@ -1,7 +1,8 @@
 # Spare cell clusters
 
-# Spare clusters stand on a square grid over the standard-cell area, with a
-# second grid offset by half a pitch over the level's densest logic. Each
+# Spare clusters stand on a square grid over the standard-cell area, and
+# where a level asks for it on a second grid offset by half a pitch over its
+# densest logic. Each
 # cluster is placed fixed in two abutting rows before global placement, so a
 # later fix can use it with new metal only. Inputs go to the cluster's own
 # tie cells, outputs stay open, and every spare is kept from repair.
@@ -89,27 +90,31 @@ foreach inst [$block getInsts] {
 }
 
 # Find the dense region beside the named macros
-set dense_macros {}
-foreach inst [$block getInsts] {
-  if {[string match $::env(SPARE_DENSE_MACROS) [[$inst getMaster] getName]]} {
-    lappend dense_macros [$inst getBBox]
+# A side of none leaves the offset grid out.
+set dense {}
+if {$::env(SPARE_DENSE_SIDE) ne "none"} {
+  set dense_macros {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_DENSE_MACROS) [[$inst getMaster] getName]]} {
+      lappend dense_macros [$inst getBBox]
+    }
   }
-}
-if {![llength $dense_macros]} {
-  utl::error FLW 982 "spare cells: no macro matches $::env(SPARE_DENSE_MACROS)"
-}
-set macro_x1 [tcl::mathfunc::max {*}[lmap box $dense_macros {$box xMax}]]
-set macro_y0 [tcl::mathfunc::min {*}[lmap box $dense_macros {$box yMin}]]
-set macro_y1 [tcl::mathfunc::max {*}[lmap box $dense_macros {$box yMax}]]
-switch $::env(SPARE_DENSE_SIDE) {
-  east {
-    set dense [list $macro_x1 $macro_y0 [$core xMax] $macro_y1]
+  if {![llength $dense_macros]} {
+    utl::error FLW 982 "spare cells: no macro matches $::env(SPARE_DENSE_MACROS)"
   }
-  south {
-    set dense [list [$core xMin] [$core yMin] [$core xMax] $macro_y0]
-  }
-  default {
-    utl::error FLW 983 "spare cells: SPARE_DENSE_SIDE must be east or south"
+  set macro_x1 [tcl::mathfunc::max {*}[lmap box $dense_macros {$box xMax}]]
+  set macro_y0 [tcl::mathfunc::min {*}[lmap box $dense_macros {$box yMin}]]
+  set macro_y1 [tcl::mathfunc::max {*}[lmap box $dense_macros {$box yMax}]]
+  switch $::env(SPARE_DENSE_SIDE) {
+    east {
+      set dense [list $macro_x1 $macro_y0 [$core xMax] $macro_y1]
+    }
+    south {
+      set dense [list [$core xMin] [$core yMin] [$core xMax] $macro_y0]
+    }
+    default {
+      utl::error FLW 983 "spare cells: SPARE_DENSE_SIDE must be east, south or none"
+    }
   }
 }
 
@@ -170,11 +175,13 @@ for {set y $first_y} {$y < [$core yMax]} {incr y $pitch} {
     lappend points [list $x $y base]
   }
 }
-lassign $dense dense_x0 dense_y0 dense_x1 dense_y1
-for {set y [expr {$first_y + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {$first_x + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    if {$x >= $dense_x0 && $x < $dense_x1 && $y >= $dense_y0 && $y < $dense_y1} {
-      lappend points [list $x $y dense]
+if {[llength $dense]} {
+  lassign $dense dense_x0 dense_y0 dense_x1 dense_y1
+  for {set y [expr {$first_y + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {$first_x + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      if {$x >= $dense_x0 && $x < $dense_x1 && $y >= $dense_y0 && $y < $dense_y1} {
+        lappend points [list $x $y dense]
+      }
     }
   }
 }
