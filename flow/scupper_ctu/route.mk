@@ -7,11 +7,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scupper_ctu/pre_global_route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Timing ECO on the routed top
-# The margins are those of the repair after the tree, halved: the routed
-# slack differs from sign-off's by a few picoseconds, not by ten.
+# Setup keeps half the margin of the repair after the tree, since the routed
+# slack differs from sign-off's by a few picoseconds, not by ten. Hold keeps
+# the whole margin. With 5 ps the flow's final report read the hold of the
+# APB inputs at -2.1 ps, 7 ps below the ECO's own extraction, and sign-off
+# read the scan hops between flops on different clock leaves 1 to 2 ps
+# below the flow, at +8.8 ps.
 export ECO_SDC_FILE = $(TOP_SDC_FILE)
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 
 # Finishing
 # The slices' GDS comes from their own flow. The kit has no GDS of the
