@@ -379,6 +379,8 @@ Both levels carry spare cells for a functional fix in metal only. They stand in 
      - 81
      - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 23.7 um of a cluster.
 
+The table gives release 1.1, which these notes describe. After it, commit 6cce691 drops the slice's offset grid and takes a 22 um grid, with 40 clusters and every register within 16.3 um of one; that layout is not yet released (run record Spare cells). Its names and connections follow the same rules.
+
 A spare is named ``spare_cNN_ROLE``, and its cluster's tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Inputs of the NAND2, AOI22, AO22 and inverter roles sit on ``spare_cNN_hi``, all other inputs on ``spare_cNN_lo``, so each flop's clock, data, scan input and scan enable are low. Outputs are open. The cells and the tie nets are marked do-not-touch and placed fixed. The flops are on no clock tree and no scan chain.
 
 To make a fix in metal only, start from the released routed database (``6_final.odb`` of the level) and work in a script that the build runs as a stage of its own:

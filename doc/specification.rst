@@ -419,7 +419,7 @@ The drives and Vt follow the worst paths of release 1.0's routed layouts. Their 
 
 Each spare is named ``spare_cNN_ROLE`` after its cluster ``spare_cNN``. The inputs of the NAND2, AOI22, AO22 and inverter roles are tied to the cluster's net ``spare_cNN_hi``, from its tie-high cell, and all other inputs to ``spare_cNN_lo``. That includes each flop's clock, data, scan input and scan enable, so the spare flops are off the clock tree and off the scan chains. Outputs stay open. The cells and the two tie nets are marked do-not-touch, so repair neither removes nor resizes them, and the grid script connects their supplies with every other cell's.
 
-The clusters stand on a square grid of pitch P over the core. In the top a second grid, offset by half a pitch in both directions, covers the band south of the slices, the top's densest logic. The slice has no offset grid. In the first layout of release 1.1 one covered the lane crossbars east of the banks, and its 18 clusters there lengthened the slice's routed wires by 3.8% and raised its worst drop from 3.74 to 4.89 mV against a control layout without spares, while the grid alone already reached every register (run record Spare cells). Each grid point takes the nearest spot of two abutting rows that is free of taps, stays out of the blockages and keeps a clearance from the core's edges and the macros. The placer may still put registers just inside a soft blockage, such as the top's junction, so clusters may stand at its edge. A point with no such spot within P/2, one over a macro for example, gets no cluster. The clearance is 2.7 um in the slice and 4.32 um (16 rows) in the top, where it keeps the 15-row pin register strips free and still lets a cluster into the channel between the schema store and the bitmap store, beside the APB registers.
+The clusters stand on a square grid of pitch P over the core. In the top a second grid, offset by half a pitch in both directions, covers the band south of the slices, the top's densest logic. The slice has no offset grid. Release 1.1 (commit a59702e) still has one over the lane crossbars east of the banks, and its 18 clusters there lengthened the slice's routed wires by 3.8% and raised its worst drop from 3.74 to 4.89 mV against a control layout without spares, while the grid alone already reached every register (run record Spare cells). Each grid point takes the nearest spot of two abutting rows that is free of taps, stays out of the blockages and keeps a clearance from the core's edges and the macros. The placer may still put registers just inside a soft blockage, such as the top's junction, so clusters may stand at its edge. A point with no such spot within P/2, one over a macro for example, gets no cluster. The clearance is 2.7 um in the slice and 4.32 um (16 rows) in the top, where it keeps the 15-row pin register strips free and still lets a cluster into the channel between the schema store and the bitmap store, beside the APB registers.
 
 On a square grid of pitch P no point is farther than P/√2 from a grid point, and P/2 where the offset grid is added. The pitch is the widest that keeps every register within about 25 um of a cluster with a flop and puts 1 to 2% of the level's cell area in spares. In the slice, P = 24 um gives 35 clusters, 0.87% of the cell area, so the slice takes P = 22 um (16 um from a grid point). In the top, P = 24 um gives 114 clusters, 2.0% of the cell area, so the top takes P = 30 um (21 um and 15 um).
 
@@ -431,28 +431,28 @@ On a square grid of pitch P no point is farther than P/√2 from a grid point, a
      - slice
      - top
    * - pitch
-     - 24 um
+     - 22 um
      - 30 um
    * - clusters, of which on the offset grid
-     - 53, 18
+     - 40, none
      - 81, 32
    * - spare cells
-     - 1,007
+     - 760
      - 1,539
    * - spare area
-     - 124.4 um²
+     - 93.9 um²
      - 189.0 um²
    * - share of the cell area after global routing
-     - 1.3% of 9,323 um²
-     - 1.5% of 12,801 um²
+     - 1.0% of 9,388 um²
+     - 1.4% of 13,214 um²
    * - farthest register from a cluster with a flop
-     - 20.4 um
-     - 23.7 um
+     - 16.3 um
+     - 20.8 um
    * - utilization with and without the spares
-     - 56.4% and 55.7% at the start of placement, 62.5% and 61.8% after global routing
-     - 73.9% and 73.8% of the core after global routing, with the slices and memories
+     - 56.2% and 55.7% at the start of placement, 62.6% and 62.1% after global routing
+     - 74.2% and 74.1% of the core after global routing, with the slices and memories
 
-The figures come from the floorplan check and the global routing report of the layouts of release 1.1 (run record Spare cells). The floorplan check in CI (``flow/common/check_floorplan.py``) holds each level to this plan: the mix of every cluster, fixed placement, every input on its own cluster's tie net, open outputs, and the reach from every register. Sign-off's checks need no entry for the spares at either level: the structure check accepts their tied inputs and open outputs, and equivalence and the RTL check pass with them in the netlist. Size figures elsewhere in this document count no spares. The integration notes say how a fix finds and uses them.
+The figures come from the floorplan check and the global routing report of the layouts that commit 7cdbe1a builds, which are not yet released (run record Spare cells). Release 1.1 has the slice's earlier plan: a 24 um grid with the offset grid, 53 clusters and 1,007 cells, 1.3% of its cell area, every register within 20.4 um of a flop. The floorplan check in CI (``flow/common/check_floorplan.py``) holds each level to this plan: the mix of every cluster, fixed placement, every input on its own cluster's tie net, open outputs, and the reach from every register. Sign-off's checks need no entry for the spares at either level: the structure check accepts their tied inputs and open outputs, and equivalence and the RTL check pass with them in the netlist. Size figures elsewhere in this document count no spares. The integration notes say how a fix finds and uses them.
 
 Layers
 ~~~~~~

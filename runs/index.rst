@@ -205,7 +205,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 374 edges
      - 0
      - 12,986
-   * - slice, spares on a 22 um grid without the offset grid (trial, not kept)
+   * - slice, spares on a 22 um grid without the offset grid (trial, taken by commit 6cce691)
      - a59702e with the slice's spare plan changed
      - sign-off, slack only
      - +31.2
@@ -223,6 +223,42 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 374 edges
      - 0
      - not read
+   * - slice, release 1.0 built again for its power split
+     - dbfa2b4
+     - sign-off, power and slack only
+     - +30.4
+     - 0
+     - +11.4
+     - not read
+     - not run
+     - not read
+   * - slice, 22 um grid without the offset grid, clean checkout
+     - 6cce691
+     - sign-off
+     - +31.2
+     - 0
+     - +12.4
+     - 27 edges of one track
+     - 0
+     - 9,482
+   * - top on that slice, ECO hold margin 5 ps
+     - 6cce691
+     - sign-off, slack only
+     - +7.7
+     - 0
+     - +8.8
+     - 13 edges
+     - 0
+     - not read
+   * - top on that slice, ECO hold margin 10 ps
+     - 7cdbe1a
+     - sign-off
+     - +7.7
+     - 0
+     - +9.5
+     - 13 edges
+     - 0
+     - 13,394
 
 Records
 -------

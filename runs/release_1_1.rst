@@ -198,6 +198,7 @@ Known limitations
 - The top's static IR drop at the slices stays open in sign-off, as a fault of the command, and ``make ir-feed`` stands in. Sign-off version 1.6d gives the same figure as 1.0's version did.
 - Figures that came out worse than release 1.0's, each with its cause in the run record Spare cells: the slice's power (+2.2%) and drop (+0.71 mV); the top's power (+7.4 mW, the four slices' share); the top's setup slack (-0.3 ps, a port budget into an output clock gate) and shift-mode hold slack (-2.6 ps, the slices' data into the output queues); the band's drop (+0.44 mV on VDD, still 0.6 mV inside its limit); the IR sums at the slices' cells (+0.8 mV); the top's SLVT share (23.3%, limit 25%); and the global route's overflow after repair (374 gcell edges over the adjusted capacity at the top, 24 at the slice, all with free tracks). No fix in the layout was found for them. The later trials in that record show that the slice's offset grid costs 3.8% of its wire and lifts its drop, but that the slice's power spreads over 88.6 to 91.3 mW across five layouts without following the wire, and that the top's routed ECO cannot lift the queue paths' hold.
 - Mutants that survive the release bench are argued or proved equal, except the top's 91, which changes a commit's length by one cycle that the interface does not state, and the slice's 14 of the draw with seed 1, which differs only from a power-up state that sets its flag. The bench after the release (commit 87803ff) catches the latter.
+- After the release, commit 6cce691 drops the slice's offset grid of spares and commit 7cdbe1a raises the top's ECO hold margin. Their layouts fix the slice's drop, the top's setup slack and its overflow, but they are not released; the run record Spare cells (Layouts after the release) gives their runs and figures, and why a clean-checkout ``make signoff`` of 6cce691 was begun and not completed.
 
 Not run
 -------

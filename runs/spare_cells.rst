@@ -3,90 +3,136 @@ Spare cells
 
 Release 1.1 adds spare cells to both levels, so that a later functional fix can be made in metal only. The floorplan step of each level places clusters of 19 spare cells on the grid that the specification's floorplan section derives, fixes them and ties their inputs, before global placement. The flow then runs as before, except that the slice now also gets the routed timing ECO that the top had. This record compares the layouts with release 1.0 and explains what moved.
 
-Unless a row names another run, the figures come from the clean-checkout ``make signoff`` of release 1.1 (commits b264f4a and a59702e, which hold the same layouts and gave the same figures, release record Release 1.1). The flow's figures are those of its final reports, which equal the main build's: both layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
+Release 1.1 (commits b264f4a and a59702e, which hold the same layouts) has a slice grid of 24 um and a second grid offset over the lane crossbars. After the release, commit 6cce691 drops the slice's offset grid and takes a 22 um pitch, and commit 7cdbe1a raises the hold margin of the top's routed ECO from 5 to 10 ps; the top's spare plan is the same throughout. Their layouts are not released: a release needs a clean-checkout ``make signoff``, the release runs and the hand-off build of its commit, which the runs below do not complete. Unless a row names another run, the figures of release 1.1 come from its clean-checkout ``make signoff`` (release record Release 1.1), and those of the later commits from the runs that the section Layouts after the release names. The flow's figures are those of its final reports: the layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
 
-.. list-table::
+.. list-table:: Slice
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 40 20 20 20
 
    * - figure
-     - slice, 1.0
-     - slice, 1.1
-     - top, 1.0
-     - top, 1.1
+     - 1.0
+     - 1.1 (a59702e)
+     - 7cdbe1a
    * - spare clusters and cells
      - none
      - 53 and 1,007
-     - none
-     - 81 and 1,539
+     - 40 and 760
    * - cells at synthesis, without the spares
      - 45,914
      - 45,914
-     - 50,426
-     - 50,528
+     - 45,914
    * - cells as routed, without the spares
      - 58,194
      - 58,390
-     - 81,737
-     - 76,768
+     - 58,708
    * - utilization after global routing, with and without the spares
      - 61.6%
      - 62.5% and 61.8%
-     - not read
-     - 73.9% and 73.8% of the core, with the slices and memories
+     - 62.6% and 62.1%
    * - SLVT share of the cells
      - 16.6%
      - 18.6%
-     - 16.2%
-     - 23.4%
+     - 21.6%
    * - setup slack at SS, sign-off
      - +30.4 ps
      - +40.6 ps
-     - +3.7 ps
-     - +3.4 ps
+     - +31.2 ps
    * - hold slack at FF, sign-off
      - +11.4 ps
      - +11.5 ps
-     - +6.7 ps (func), +9.6 ps (shift)
-     - +6.8 ps (func), +7.0 ps (shift)
+     - +12.4 ps
    * - power on the workload's streaming window
      - 88.8 mW
      - 90.8 mW
-     - 438.4 mW
-     - 445.8 mW
+     - 91.3 mW
    * - static IR drop, sign-off, worst rail
      - 4.18 mV (VSS)
      - 4.89 mV (VSS)
-     - 15.6 mV at the slices' centres (tool fault)
-     - 16.0 mV at the slices' centres (tool fault)
-   * - IR drop at the band's own cells (``make ir-feed``)
-     -
-     -
-     - 10.16 mV (VDD), 9.65 mV (VSS)
-     - 10.60 mV (VDD), 9.94 mV (VSS)
-   * - IR drop at the slices' landings (``make ir-feed``)
-     -
-     -
-     - 8.38 mV (VDD), 8.46 mV (VSS)
-     - 8.77 mV (VDD), 8.57 mV (VSS)
-   * - IR sum at the slices' worst cells
-     -
-     -
-     - 12.00 mV (VDD), 12.63 mV (VSS)
-     - 12.76 mV (VDD), 13.46 mV (VSS)
+     - 3.74 mV (VDD); 3.44 mV on VSS
+   * - routed wire
+     - 654,527 um
+     - 687,252 um
+     - 664,709 um
    * - global routing overflow after repair, gcell edges over the adjusted capacity
      - 19
      - 24
-     - 15
-     - 374
+     - 27
    * - router violations
      - 0
      - 0
      - 0
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.0
+     - 1.1 (a59702e)
+     - 7cdbe1a
+   * - spare clusters and cells
+     - none
+     - 81 and 1,539
+     - 81 and 1,539
+   * - cells at synthesis, without the spares
+     - 50,426
+     - 50,528
+     - 50,371
+   * - cells as routed, without the spares
+     - 81,737
+     - 76,768
+     - 79,563
+   * - utilization after global routing, with and without the spares, of the core with the slices and memories
+     - not read
+     - 73.9% and 73.8%
+     - 74.2% and 74.1%
+   * - SLVT share of the cells
+     - 16.2%
+     - 23.4%
+     - 22.3%
+   * - setup slack at SS, sign-off
+     - +3.7 ps
+     - +3.4 ps
+     - +7.7 ps
+   * - hold slack at FF, sign-off
+     - +6.7 ps (func), +9.6 ps (shift)
+     - +6.8 ps (func), +7.0 ps (shift)
+     - +9.5 ps (func), +9.5 ps (shift)
+   * - power on the workload's streaming window, with the four slices
+     - 438.4 mW
+     - 445.8 mW
+     - 449.1 mW
+   * - static IR drop at the slices' centres, sign-off (a fault of the command)
+     - 15.6 mV
+     - 16.0 mV
+     - 16.1 mV (VDD), 15.8 mV (VSS)
+   * - IR drop at the band's own cells (``make ir-feed``)
+     - 10.16 mV (VDD), 9.65 mV (VSS)
+     - 10.60 mV (VDD), 9.94 mV (VSS)
+     - 11.15 mV (VDD), 10.31 mV (VSS)
+   * - IR drop at the slices' landings (``make ir-feed``)
+     - 8.38 mV (VDD), 8.46 mV (VSS)
+     - 8.77 mV (VDD), 8.57 mV (VSS)
+     - 8.92 mV (VDD), 8.77 mV (VSS)
+   * - IR sum at the slices' worst cells
+     - 12.00 mV (VDD), 12.63 mV (VSS)
+     - 12.76 mV (VDD), 13.46 mV (VSS)
+     - 12.67 mV (VDD), 12.21 mV (VSS)
+   * - flat timing: worst slack, and hold on the paths that cross a slice boundary
+     - +3.8 ps, 32.4 ps
+     - +4.6 ps, 5.1 ps
+     - +8.7 ps, 12.0 ps
+   * - global routing overflow after repair, gcell edges over the adjusted capacity
+     - 15
+     - 374
+     - 13
+   * - router violations
+     - 0
+     - 0
      - 0
 
-Slice
------
+Release 1.1: slice
+------------------
 
 The first layout with the spares (commit 953d5da) routed clean, but sign-off read setup +17.9 ps, against +30.4 ps in release 1.0. Its worst path ran from the port ``cfg_load_data[13]`` on the south edge to the register ``load_data[13]`` at y = 161.7 um, behind a single ``BUFx2`` at y = 27 um that drove 134 um of wire, 34 fF, with 320 ps of slew at the register. That register sits beside the field table at the north edge, and the port budget leaves 314 ps for the path. The next path, from ``current_config[47]`` to ``release_set`` in the read engine, read +27.2 ps, and only these two endpoints were under +30.4 ps.
 
@@ -94,10 +140,10 @@ The cure is the timing ECO on the routed database that the top already ran, now 
 
 Power came out at 90.8 mW, 2.2% above release 1.0, and the worst drop at 4.89 mV (0.70% of the supply, limit 0.8%). A control build of the same commit with the slice's spare step left out reads 88.6 mW and 3.74 mV, so the difference comes with the spares. The spares themselves draw 4 uW, and their cluster sites take 0.66% of the core. The difference lies in the repair cells: the layout with spares has 8,661 buffers against the control's 7,602, of which 483 more are hold buffers, 405 more setup rebuffers and 85 more slew buffers. Binned in 20 um squares, the additional buffers spread over the whole core and do not gather around the clusters. The control itself needed 783 fewer cells than release 1.0's layout, which had no spares either, so a change of this size also comes from any other small change of the placement. The buffers cost 1.8 mW, and the rest lies in the clock tree and the flops.
 
-A power recovery after the global route's repair (``repair_timing -recover_power`` with the ECO's 30 ps margin) was tried on the same layout and changed no cell, since the global route still missed 30 ps there. It was not kept. No other change of the layout was found that lowers the slice's power without moving the spares out of the logic that the plan places them in, so the 2.2% stands as a known limitation of release 1.1. The drop stays within the slice's 0.8%, and the IR sum of both levels is given below.
+A power recovery after the global route's repair (``repair_timing -recover_power`` with the ECO's 30 ps margin) was tried on the same layout and changed no cell, since the global route still missed 30 ps there. It was not kept. No other change of the layout was found that lowers the slice's power without moving the spares out of the logic that the plan places them in, so the 2.2% stands as a known limitation of release 1.1. The drop stayed within the slice's 0.8%.
 
-Top
----
+Release 1.1: top
+----------------
 
 The top's spare plan and floorplan did not change with the slice's ECO, but its layout did: the slice's new timing views change the top's synthesis and everything after it. On the final slice the top's flow read setup +4.2 ps and hold +5.3 ps at FF (release 1.0: +3.6 and +5.5 ps), with capture-mode hold met by 6.9 ps inside the core domain and by 55.6 ps from APB to core at FF.
 
@@ -107,10 +153,10 @@ The top's whole run read setup +3.4 ps at SS (release 1.0: +3.7 ps), hold +6.8 p
 
 ``make ir-feed`` passed, with the band's worst cell at 10.60 mV on VDD (release 1.0: 10.16 mV), against 11.2 mV. The worst band pin is now a clock leaf buffer at (179.2, 4.0) um on the south edge, at the congested strip above, and each slice draws 129.7 mA a rail through its landings, 2.2% more than in release 1.0. The landings read 8.77 and 8.57 mV, and the sums at the slices' worst cells 12.76 and 13.46 mV, within the 16.8 mV of both levels' shares. Sign-off's own figure at the slices' centres is 16.0 mV on VDD and 15.7 mV on VSS, and that row stays open as a fault of the command.
 
-Later trials against the figures that moved
--------------------------------------------
+Trials on release 1.1
+---------------------
 
-These trials ran on commit a59702e, whose flow files and layouts equal those of commit b264f4a, each with one named change in a scratch checkout at the fixed thread count of 4. Their builds were not kept. Where a trial names a sign-off figure, it comes from ``signoff run signoff/ctu_slice.toml --only power,ir`` (and ``slack`` where given) with the trial's own output folder. Power and IR figures are estimates.
+These trials ran on commit a59702e, release 1.1, each with one named change in a scratch checkout at the fixed thread count of 4. Their builds were not kept. Where a trial names a sign-off figure, it comes from ``signoff run signoff/ctu_slice.toml --only power,ir`` (and ``slack`` where given) with the trial's own output folder. Power and IR figures are estimates.
 
 **Where the slice's power goes.** Sign-off's power report of the release's slice splits its 90.8 mW as follows. The banks' 20.8 mW is the specification's figure.
 
@@ -210,7 +256,7 @@ Most of the power is switching on the nets, and the rebuffers drive the long one
      - not run
      - not run
 
-Without the offset grid the routed wire returns to the control's length, and the worst drop falls to 3.75 mV, below release 1.0's 4.18 mV. The power does not follow the wire. The grid of 22 um, the widest without an offset grid that puts 1.0% of the cell area in spares (40 clusters, farthest register 16.3 um from a flop), read 91.3 mW on 0.4% more wire than the control, with setup +31.2 ps and hold +12.4 ps at sign-off. The grid of 24 um read 89.6 mW on the control's wire length, but it holds only 0.87% of the cell area, below the plan's 1 to 2%. The same five layouts spread over 88.6 to 91.3 mW without an order in their wire or cluster count, so a change of this size comes with any change of the placement, and no spare plan was found that brings the slice's power under release 1.0's. The release keeps its plan. The plan without the offset grid would lower the slice's drop and its wire, and it is the candidate for the next base-layer build.
+Without the offset grid the routed wire returns to the control's length, and the worst drop falls to 3.75 mV, below release 1.0's 4.18 mV. The power does not follow the wire. The grid of 22 um, the widest without an offset grid that puts 1.0% of the cell area in spares (40 clusters, farthest register 16.3 um from a flop), read 91.3 mW on 0.4% more wire than the control, with setup +31.2 ps and hold +12.4 ps at sign-off. The grid of 24 um read 89.6 mW on the control's wire length, but it holds only 0.87% of the cell area, below the plan's 1 to 2%. The same five layouts spread over 88.6 to 91.3 mW without an order in their wire or cluster count, so a change of this size comes with any change of the placement, and no spare plan was found that brings the slice's power under release 1.0's. The release kept its plan, and the plan without the offset grid became the candidate for the next base-layer build, which commit 6cce691 takes (below).
 
 **Delay cells for hold.** The slice's hold repair after the tree uses ``BUFx2`` and ``BUFx4``, because the platform bars the kit's ``HB*xp67`` delay cells, which the top frees for the same repair. Freed in the slice too, they replaced 3,604 hold buffers with 3,065 delay cells. The routed slice had 57,735 cells against 58,390 and 681,597 um of wire, but its SLVT share rose from 18.6% to 21.7%, and the hold buffers draw only 1.3 mW in all. It was not kept.
 
@@ -218,10 +264,87 @@ Without the offset grid the routed wire returns to the control's length, and the
 
 **The top's port window.** After ``out_ready`` (above), the top's tightest setup paths and its tightest func-mode hold paths are stream inputs: ``in_data[19]`` meets setup by 4.4 ps at SS and ``in_data[917]`` hold by 6.8 ps at FF. The stream registers hang behind the clock gate ``u_stream_in.u_pin_gate``. At SS they are clocked 84 ps before the register that the port budget counts from, and at FF 71 ps after it, since the budget's reference and the gated branch scale differently with the corner and the derates. Each stream input therefore carries some 220 ps of hold cells at SS, and any delay that setup gives back, hold loses. Release 1.0 read +3.7 ps of setup and +6.7 ps of hold in func, 10.4 ps together, and release 1.1 reads +3.4 and +6.8 ps, 10.2 ps. Widening that window would mean a clock tree that keeps the gated stream branch at the mean arrival at every corner, which no trial here attempted.
 
+Layouts after the release
+-------------------------
+
+Commit 6cce691 changes only the slice's spare plan: the offset grid over the lane crossbars is gone, and the grid's pitch is 22 um instead of 24 um. That puts 40 clusters, 760 cells and 93.9 um², 1.0% of the slice's cell area, on the slice, and keeps every register within 16.3 um of a cluster with a flop (floorplan check). The top's plan is unchanged, but the slice's new timing views change the top's synthesis and every stage after it. Commit 7cdbe1a changes only the hold margin of the top's routed ECO, so its slice is that of 6cce691, DEF for DEF.
+
+Runs:
+
+- A clean clone of 6cce691 ran ``make top-final`` and then ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``. The slice's whole run ended ``SIGNOFF PASS ctu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after 2,185 s. The top's whole run was killed by the machine's out-of-memory handler after 1,484 s, while other runs shared the machine, so that ``make signoff`` ended with exit 2 and ran none of the project's checks. In the same checkout ``signoff run signoff/ctu_slice.toml --release -j 4`` ended ``SIGNOFF PASS ctu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 57 minutes. The top's release run was stopped by hand, for the reason below.
+- In the same checkout, the top's slack check alone (``--only slack``, its own output folder) read setup +7.7 ps and hold +8.8 ps.
+- The CI dry run of 6cce691, from a clean clone with ``.ci/run`` and an empty HOME, ended with 12 passed and 1 failed after 1,845 s. Its slack check failed: the flow's final report of the top read hold -2.1 ps at FF on the APB inputs (``apb_pwdata`` into ``u_apb.request_data``), where the routed ECO's own extraction had read +5.3 ps and sign-off reads more than +8.8 ps. Commit 7cdbe1a therefore raises the ECO's hold margin to 10 ps, the margin of the repair after the tree.
+- The CI dry run of 7cdbe1a, in the same way, ended with 13 passed and 0 failed after 1,935 s; its slack check reads the top's final report at setup +5.7 ps and hold +2.6 ps.
+- The top of 7cdbe1a was built in the checkout of the hold trials below: a clone of 6cce691 whose top route settings were then set to those of 7cdbe1a, so that its files equal that commit's and the top was built again from its global route on. The slice, which does not read those settings, has the same DEF as in the clean clone of 6cce691. The top then ran its whole sign-off (``signoff run signoff/scupper_ctu.toml -j 6``): ``SIGNOFF FAIL scupper_ctu (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults`` after 5,496 s. Both failures come from the way the run was made, not from the layout. ``levels`` fails because no slice run of that checkout had judged its slice GDS: the slice's whole run came from the clean clone of 6cce691, whose GDS holds the same layout in other bytes. ``record`` fails because ``runs/signoff.csv`` holds release 1.1's figures (cell area 12,986 against 13,394 um², and power). For the same reason the run counted each slice at 0 mW, so its power (84.0 mW) and its IR items, which passed, do not stand. Every other check passed, DRC on 266 of 1,326 windows among them. With that clone's slice GDS copied into the checkout, the power and IR checks ran again (``--only power,ir``, their own output folder) and read 449.06 mW and ``OPEN ir 0 of 2 items passed``: 16.1 mV on VDD and 15.8 mV on VSS at ``u_slice1``'s centre, under the ``tool:`` row. ``make ir-feed`` read that second run.
+
+The slice reproduces the trial of the 22 um grid above stage for stage. Its routed wire is 664,709 um, 0.4% above the control without spares and 3.3% below release 1.1's, and its worst drop is 3.74 mV on VDD and 3.44 mV on VSS, 0.44 mV below release 1.0's 4.18 mV. Sign-off reads setup +31.2 ps (``current_config[47]`` to ``lane_access[79]`` in the read engine) and hold +12.4 ps at FF. The routed ECO took the flow from +20.4 to +31.6 ps. The power is 91.3 mW, 2.8% above release 1.0, and the SLVT share 21.6%, within the 25% of the Vt mix: the global route's repair took more threshold swaps than in release 1.0. The next section splits the power.
+
+On this slice the top's global route left 13 gcell edges over the adjusted capacity after its repairs, against 15 in release 1.0 and 374 in release 1.1, so the congested strip along the band's floor is gone. The routed ECO took the flow from -22.8 to +5.4 ps of setup and, with its 10 ps margin, from +2.0 to +10.0 ps of hold at FF, with 24 hold buffers; the final report reads setup +5.7 ps and hold +2.6 ps at FF, again on the APB inputs. Sign-off reads setup +7.7 ps at SS, from the stream input ``in_data[696]`` into its register, 4.0 ps above release 1.0's. The five worst setup paths at SS are all stream inputs, between +7.7 and +8.2 ps, and the output clock gate's port path that bounded release 1.1 is no longer among them. Hold reads +9.5 ps at FF in both modes, on the scan hop from bit 191 to bit 192 of entry 4 of ``g_queue[2]``, whose launch and capture flops hang on different clock leaves. That is 2.8 ps above release 1.0's func-mode figure and 0.1 ps below its shift-mode figure of 9.6 ps. The top draws 449.1 mW, 10.7 mW above release 1.0: each slice counts with the 91.3 mW of its own run, 2.5 mW above release 1.0's, and the top's own cells draw 76.2 mW, against 75.1 mW in release 1.1 and about 75.5 mW in release 1.0.
+
+The project's own checks ran in the same checkout as the top's whole run. ``make targets``: 0 failed, with SLVT at 21.6% of the slice's cells and 22.3% of the top's (limit 25%). ``make flat-timing``: PASS, worst +8.7 ps (func setup at SS), hold +9.1 ps at FF in both modes, and the paths that cross a slice boundary meet setup by 66.6 ps and hold by 12.0 ps (release 1.0: 32.4 ps, release 1.1: 5.1 ps). ``make four-state``: PASS. ``make scan-shift``: PASS, chains of 2,412 to 2,453 flops at the ports, 1.7% apart. ``make slice-copy-power``: PASS, ``u_slice1`` 0.01% below the hottest copy (``u_slice2``, 72.4 mW). The capture timing of the final report meets hold by 10.1 ps in the core domain, 101.4 ps from APB to core and 20.7 ps from core to APB at FF. ``make ir-feed``, on the second run of the power and IR checks (below): PASS, but the band's worst cell, the clock leaf buffer ``clkbuf_leaf_11__019643_`` at (170.2, 4.6) um on the south edge, reads 11.15 mV on VDD, 0.05 mV inside the 11.2 mV limit and 0.99 mV above release 1.0, and 10.31 mV on VSS. The slices' landings read 8.92 and 8.77 mV, and the sums at the slices' worst cells 12.67 mV on VDD, above release 1.0's 12.00 mV, and 12.21 mV on VSS, below its 12.63 mV, both within 16.8 mV. Sign-off's figure at the slices' centres is 16.1 and 15.8 mV, the open ``tool:`` row. The band's drop follows the power: the slices draw 2.8% more than in release 1.0 through the same landings, and the band's own cells 1% more.
+
+Where the slice's power goes
+----------------------------
+
+Release 1.0's slice was built again from its own commit dbfa2b4 in a scratch checkout, and sign-off's power and slack checks (``--only power,slack``) read 88.803 mW, +30.4 ps and +11.4 ps, release 1.0's figures. Sign-off's power table of each instance, grouped by the names that the repair steps give the cells they add, splits the three layouts as follows. The banks' 20.8 mW of the specification come on top of each total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - cells (count, power)
+     - 1.0
+     - 1.1 (a59702e)
+     - 7cdbe1a
+   * - logic from synthesis
+     - 34,775, 23.88 mW
+     - 34,632, 24.02 mW
+     - 34,709, 23.83 mW
+   * - setup rebuffers
+     - 6,946, 19.72 mW
+     - 7,485, 21.33 mW
+     - 6,649, 21.20 mW
+   * - registers and clock gates
+     - 10,049, 14.70 mW
+     - 10,049, 15.00 mW
+     - 10,049, 14.81 mW
+   * - clock tree
+     - 586, 5.18 mW
+     - 650, 5.31 mW
+     - 697, 5.35 mW
+   * - hold buffers
+     - 4,402, 1.47 mW
+     - 4,031, 1.34 mW
+     - 4,942, 1.90 mW
+   * - logic rebuilt by repair
+     - 830, 1.23 mW
+     - 869, 1.08 mW
+     - 1,049, 1.50 mW
+   * - port buffers, slew buffers, the banks' pins, spares
+     - 1.82 mW
+     - 1.87 mW
+     - 1.87 mW
+   * - all cells
+     - 68.00 mW
+     - 69.96 mW
+     - 70.47 mW
+
+The logic from synthesis and the registers draw the same in all three. The 2.5 mW of the slice of 6cce691 over release 1.0 lie in the cells that the repair adds: the setup rebuffers draw 1.5 mW more although they are 297 fewer (3.19 against 2.84 uW each, so larger cells on longer nets), the hold buffers 0.4 mW more, the rebuilt logic 0.3 mW and the clock tree 0.2 mW. The spares draw nothing that the table shows. The slice's routed ECO is not the cause: the flow's power at the slow corner, with a uniform activity, reads 70.3 mW before the ECO and 70.4 mW after it. The fixed clusters change where the placer puts the cells around them, and the repair then buffers a different placement. Across the six slice layouts of this record whose power sign-off read the power spreads over 88.6 to 91.3 mW, without an order in wire, spare count or cluster plan.
+
+Trials after the release
+------------------------
+
+These trials ran in scratch checkouts of commit 6cce691 at the fixed thread count of 4, each with one named change. Their builds were not kept.
+
+- **Power recovery after the routed ECO.** On the routed slice of the 22 um grid (flow setup +31.6 ps), the repair's power recovery, which downsizes cells and raises thresholds where slack allows, resized 14,521 cells with a margin of 20 ps and cut the flow's power at the slow corner by 7.5% at a uniform activity, but it left +20.0 ps, below the ECO's 30 ps margin that keeps sign-off's slack above release 1.0's. With margins of 24 and 30 ps it overshot to +23.8 and +24.2 ps and took itself back whole. Repaired first to +41.6 and +46.4 ps and then recovered to 30 and 32 ps, it overshot the same way (+24.2 and +29.5 ps), also with the 1,008 cells of the 128 paths under 55 ps held fixed. Run inside the routed repair, its round was undone, because 26,874 nets would have lost their wires. None of it was kept.
+- **Power recovery after the tree**, at the repair's own 10 ps margin: no cell changed.
+- **Slack for power in the repair after the tree.** With the repair's setting that gives slack beyond its target back for area and power, the repair after the tree resized 22,821 cells instead of 34,744, and sign-off (``--only power,ir,slack``) read 90.6 mW, against 91.3 mW without it on the same floorplan, within the spread above. It was not kept.
+- **Hold margin of the top's routed ECO.** On the top of 6cce691, a hold margin of 7 ps instead of 5 ps changed two cells and left sign-off's hold at +8.8 ps, since the flow reads the limiting scan hop above 7 ps, and the final report at -0.2 ps. A margin of 10 ps is commit 7cdbe1a (above); its +9.5 ps is still 0.1 ps under release 1.0's shift-mode figure.
+
 Picture
 -------
 
-The pictures show each level's placed cells in grey, macros and slices in green, and the spare clusters in red. The build draws them from the final DEF with ``flow/common/spare_map.py``.
+The pictures show the layouts of commit 7cdbe1a: each level's placed cells in grey, macros and slices in green, and the spare clusters in red. The build draws them from the final DEF with ``flow/common/spare_map.py``.
 
 .. image:: ../doc/images/ctu_slice_spares.png
    :width: 300
@@ -232,7 +355,7 @@ The pictures show each level's placed cells in grey, macros and slices in green,
 Floorplan check
 ---------------
 
-The floorplan check holds both levels to the plan in CI. As a check that it can fail, its spare groups ran on two copies of the placed top's DEF with faults written in. The first copy has ``spare_c07_nand2_a`` unfixed, ``spare_c12_flop_b`` removed, and the input A of ``spare_c20_nor2_a`` moved from the cluster's low tie net to its high one. The second has the output of ``spare_c30_inv_a`` joined to a logic net, and was checked against a reach of 15 um. Both runs exited 1:
+The floorplan check holds both levels to the plan in CI. As a check that it can fail, its spare groups ran on two copies of the first cut's placed top DEF with faults written in. The first copy has ``spare_c07_nand2_a`` unfixed, ``spare_c12_flop_b`` removed, and the input A of ``spare_c20_nor2_a`` moved from the cluster's low tie net to its high one. The second has the output of ``spare_c30_inv_a`` joined to a logic net, and was checked against a reach of 15 um. Both runs exited 1:
 
 .. code-block:: text
 
@@ -245,7 +368,7 @@ The floorplan check holds both levels to the plan in CI. As a check that it can 
    FAIL  spare reach            19308 registers, the farthest 23.7 um from a cluster with a flop (at most 15): u_null_path.column_data\[49\]$_DFFE_PP_
    check_floorplan: scupper_ctu: 2 of the checks failed
 
-The unchanged DEF passes every group, with the farthest register 23.7 um from a cluster that holds a flop.
+The unchanged DEF passes every group, with the farthest register 23.7 um from a cluster that holds a flop. In the release's top, on the new slice, the farthest register lies 20.8 um away, and in the release's slice 16.3 um.
 
 Sign-off settings
 -----------------
@@ -256,5 +379,7 @@ Not run
 -------
 
 - The earlier trials of the spare plan (a grid without the offset points, an offset grid without flops, and no clusters over the banks) were built on a machine that was later replaced. Each of them left more endpoints failing at the global route than the plan that was kept. Their builds were lost, so their figures are not quoted.
-- No trial's slice went through the top. The top's IR, power and timing with a slice without the offset grid are not known.
+- Of the trial slices only the release's went through the top. The tops of the other trials are not known.
 - The trials at P = 20 um and at the placement densities 0.61 and 0.62 stopped at the routed wire, and the trial at P = 24 um without the offset grid ran only power and IR at sign-off.
+- The trials after the release ran sign-off's checks only where named (power, IR and slack), and the top's hold trials only the slack check.
+- The layouts of 6cce691 and 7cdbe1a have no clean-checkout ``make signoff`` that ended, no release run of the top, no hand-off build and no ``make draws``. The top of 6cce691 ran only the slack check, and the top of 7cdbe1a its whole run in a checkout without a slice run of its own, as described above.
