@@ -17,6 +17,13 @@ export ECO_SDC_FILE = $(SLICE_SDC_FILE)
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 7.5
 
+# Threshold-voltage recovery after the ECO
+# SLVT cells whose paths have slack to spare go back to LVT. The floor is
+# 2 ps above the ECO's margin, since sign-off read the ECO's worst path
+# 0.4 ps below the flow and the recovery brings more paths near the floor.
+export VT_RECOVER_FLOOR = 32
+export VT_RECOVER_SCRIPT = $(PROJECT_ROOT)/flow/common/vt_recover.tcl
+
 # Finishing
 # The kit has no GDS of the banks, whose abstracts stand in their place.
 # ASAP7 has no metal fill rules in the platform, so only filler and decap

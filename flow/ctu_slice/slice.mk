@@ -159,7 +159,7 @@ slice-route: slice-cts
 	   cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb; \
 	   grep -h 'DRT-0199' $(SLICE_BUILD)/logs/5_2_route.log | tail -1"
 	@$(STAGE) --name slice-eco --stamp $(SLICE_STAMPS)/eco \
-	  --inputs $(SLICE_RESULTS)/5_2_route_pre_eco.odb $(SLICE_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl \
+	  --inputs $(SLICE_RESULTS)/5_2_route_pre_eco.odb $(SLICE_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl flow/common/vt_recover.tcl \
 	    constraints/ctu_slice.sdc $(SLICE_ROUTE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc -- \
 	  "$(SLICE_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \

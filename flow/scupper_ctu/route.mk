@@ -17,6 +17,13 @@ export ECO_SDC_FILE = $(TOP_SDC_FILE)
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 
+# Threshold-voltage recovery after the ECO
+# SLVT cells whose paths have slack to spare go back to LVT. The floor is
+# 3 ps above the ECO's margin, which keeps the paths that the recovery
+# brings near it above release 1.0's sign-off slack of 3.7 ps.
+export VT_RECOVER_FLOOR = 8
+export VT_RECOVER_SCRIPT = $(PROJECT_ROOT)/flow/common/vt_recover.tcl
+
 # Finishing
 # The slices' GDS comes from their own flow. The kit has no GDS of the
 # memories, whose abstracts stand in their place. ASAP7 has no metal fill

@@ -191,7 +191,7 @@ top-route: top-cts
 	   cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 	   grep -h 'DRT-0199' $(TOP_BUILD)/logs/5_2_route.log | tail -1"
 	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl \
+	  --inputs $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_1_grt.sdc tools/routed_eco.tcl flow/common/vt_recover.tcl \
 	    $(TOP_SDC) $(TOP_TIMING_VIEWS) $(TOP_ROUTE_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  "$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
