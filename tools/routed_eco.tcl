@@ -32,6 +32,14 @@ repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 report_slacks "after"
+
+# Threshold-voltage recovery on the extracted wires, where a level sets a
+# floor for it
+if {[info exists ::env(VT_RECOVER_FLOOR)] && $::env(VT_RECOVER_FLOOR) ne ""} {
+  source $::env(VT_RECOVER_SCRIPT)
+  vt_recover $::env(VT_RECOVER_FLOOR) [list $::env(SPARE_PREFIX)*]
+  report_slacks "recovered"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Check and save for the filler step
