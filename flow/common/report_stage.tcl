@@ -15,6 +15,20 @@ if {$parasitics eq "extracted"} {
   estimate_parasitics -$parasitics
 }
 
+# Port budgets on this layout's tree
+# A stage's written SDC names the reference pins of the port budgets as they
+# were chosen when the constraints were last read, and a later stage can move
+# those pins' clock arrival. Where STAGE_BUDGET_SDC names the level's
+# constraints, they are read again on the built tree, so that the budgets
+# count from this layout's mean clock arrival at the registers, as the
+# specification and sign-off count them.
+if {[info exists ::env(STAGE_BUDGET_SDC)] && $::env(STAGE_BUDGET_SDC) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_BUDGET_SDC)
+  set_propagated_clock [all_clocks]
+  puts "stage report: port budgets from $::env(STAGE_BUDGET_SDC) on the built tree"
+}
+
 # Register or port of a pin, by its hierarchical name without bit indices
 proc unit_of {pin} {
   if {[get_property $pin is_port]} {

@@ -182,9 +182,11 @@ slice-final: slice-route
 	  "$(SLICE_ROUTE_FLOW) do-gds > /dev/null && ls -l $(SLICE_FINAL_GDS)"
 	@$(STAGE) --name slice-final-report --stamp $(SLICE_STAMPS)/final_report \
 	  --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/common/report_stage.tcl \
+	    constraints/ctu_slice.sdc \
 	    $(SLICE_ROUTE_SETTINGS) \
 	  --outputs $(SLICE_REPORTS)/final_timing.txt -- \
 	  "$(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	    STAGE_BUDGET_SDC=$(SLICE_SDC_FILE) \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt > /dev/null && \
 	   cat $(SLICE_REPORTS)/final_timing.txt"

@@ -16,6 +16,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export ECO_SDC_FILE = $(TOP_SDC_FILE)
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
+# The top's stream inputs bind its setup, and their budgets count from the
+# register nearest the mean clock arrival. Read before extraction, the ECO
+# chose a register whose arrival put in_tag into u_stream_in at +3.3 ps
+# where sign-off read -6.2 ps, so the constraints are read again on the
+# extracted wires.
+export ECO_BUDGETS_EXTRACTED = 1
 
 # Threshold-voltage recovery after the ECO
 # SLVT cells whose paths have slack to spare go back to LVT. The floor is

@@ -217,6 +217,7 @@ top-final: top-route
 	    $(TOP_ROUTE_SETTINGS) \
 	  --outputs $(TOP_REPORTS)/final_timing.txt $(TOP_REPORTS)/capture_final.txt -- \
 	  "$(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	    STAGE_BUDGET_SDC=$(TOP_SDC_FILE) \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt > /dev/null && \
 	   $(TOP_CAPTURE) RUN_LOG_NAME_STEM=6_capture CAPTURE_DB=6_final.odb CAPTURE_CLOCKS=propagated \
