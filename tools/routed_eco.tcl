@@ -25,6 +25,19 @@ proc report_slacks {title} {
   puts "eco: $title: setup [worst slow max] ps at SS, hold [worst fast min] ps at FF, hold [worst slow min] ps at SS"
 }
 
+# Port budgets on the extracted wires
+# The budgets count from the register that lies nearest the mean clock
+# arrival, and that register is chosen when the constraints are read. Read
+# before any extraction, the choice can lie some picoseconds off the one that
+# sign-off makes on extracted wires. A level that sets ECO_BUDGETS_EXTRACTED
+# to 1 reads its constraints again once the wires are extracted.
+if {[info exists ::env(ECO_BUDGETS_EXTRACTED)] && $::env(ECO_BUDGETS_EXTRACTED) eq "1"} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  read_sdc $::env(ECO_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "eco: port budgets read again on the extracted wires"
+}
+
 report_slacks "before"
 
 # Repair on extracted wires, then route and extract again
