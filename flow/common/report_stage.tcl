@@ -21,13 +21,23 @@ if {$parasitics eq "extracted"} {
 # those pins' clock arrival. Where STAGE_BUDGET_SDC names the level's
 # constraints, they are read again on the built tree, so that the budgets
 # count from this layout's mean clock arrival at the registers, as the
-# specification and sign-off count them.
+# specification and sign-off count them. With both corners loaded, the
+# reference register is the one nearest the mean at both, which can lie some
+# picoseconds off each corner's own mean; sign-off loads one corner at a time.
+# A session of one corner therefore writes that corner's slack summaries to
+# STAGE_SUMMARY_DIR and stops, and the session of both corners takes the
+# summaries from there.
 if {[info exists ::env(STAGE_BUDGET_SDC)] && $::env(STAGE_BUDGET_SDC) ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(STAGE_BUDGET_SDC)
   set_propagated_clock [all_clocks]
   puts "stage report: port budgets from $::env(STAGE_BUDGET_SDC) on the built tree"
 }
+set summary_dir ""
+if {[info exists ::env(STAGE_SUMMARY_DIR)] && $::env(STAGE_SUMMARY_DIR) ne ""} {
+  set summary_dir $::env(STAGE_SUMMARY_DIR)
+}
+set summary_only [expr {[info exists ::env(STAGE_SUMMARY_ONLY)] && $::env(STAGE_SUMMARY_ONLY) eq "1"}]
 
 # Register or port of a pin, by its hierarchical name without bit indices
 proc unit_of {pin} {
@@ -73,13 +83,40 @@ proc slack_summary {out corner delay title} {
   }
 }
 
+set summaries {
+  slow max "setup, slow corner" setup_slow
+  fast min "hold, fast corner" hold_fast
+  slow min "hold, slow corner" hold_slow
+  fast max "setup, fast corner" setup_fast
+}
+
+# A session of one corner writes only its summaries
+if {$summary_only} {
+  file mkdir $summary_dir
+  foreach {corner delay title file} $summaries {
+    if {$corner in $::env(CORNERS)} {
+      set side [open $summary_dir/$file.txt w]
+      slack_summary $side $corner $delay $title
+      close $side
+      puts "stage report: wrote $summary_dir/$file.txt"
+    }
+  }
+  exit
+}
+
 set out [open $::env(STAGE_REPORT) w]
 puts $out "Timing of [$block getName] at $::env(STAGE_DB), $parasitics parasitics, propagated clocks"
 puts $out ""
-slack_summary $out slow max "setup, slow corner"
-slack_summary $out fast min "hold, fast corner"
-slack_summary $out slow min "hold, slow corner"
-slack_summary $out fast max "setup, fast corner"
+foreach {corner delay title file} $summaries {
+  if {$summary_dir ne ""} {
+    # the summary of the session that loaded this corner alone
+    set side [open $summary_dir/$file.txt]
+    puts -nonewline $out [read $side]
+    close $side
+  } else {
+    slack_summary $out $corner $delay $title
+  }
+}
 
 # Worst paths in full
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} \

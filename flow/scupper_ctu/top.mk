@@ -216,8 +216,17 @@ top-final: top-route
 	  --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_STAGE_SCRIPTS) $(TOP_TIMING_VIEWS) \
 	    $(TOP_ROUTE_SETTINGS) \
 	  --outputs $(TOP_REPORTS)/final_timing.txt $(TOP_REPORTS)/capture_final.txt -- \
-	  "$(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
-	    STAGE_BUDGET_SDC=$(TOP_SDC_FILE) \
+	  "rm -rf $(TOP_REPORTS)/final_summaries && mkdir -p $(TOP_REPORTS)/final_summaries && \
+	   echo '# Empty: the session reads the constraints of the level once the parasitics are in' \
+	     > $(TOP_REPORTS)/final_summaries/none.sdc && \
+	   for corner in slow fast; do \
+	     $(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing_\$$corner CORNERS=\$$corner STAGE_DB=6_final.odb \
+	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(TOP_SDC_FILE) STAGE_PARASITICS=extracted \
+	       STAGE_SPEF=$(TOP_RESULTS)/6_final.spef STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt \
+	       STAGE_SUMMARY_DIR=$(TOP_REPORTS)/final_summaries STAGE_SUMMARY_ONLY=1 > /dev/null || exit 1; \
+	   done && \
+	   $(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	    STAGE_BUDGET_SDC=$(TOP_SDC_FILE) STAGE_SUMMARY_DIR=$(TOP_REPORTS)/final_summaries \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt > /dev/null && \
 	   $(TOP_CAPTURE) RUN_LOG_NAME_STEM=6_capture CAPTURE_DB=6_final.odb CAPTURE_CLOCKS=propagated \
