@@ -190,12 +190,12 @@ slice-final: slice-route
 	     > $(SLICE_REPORTS)/final_summaries/none.sdc && \
 	   for corner in slow fast; do \
 	     $(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing_\$$corner CORNERS=\$$corner STAGE_DB=6_final.odb \
-	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(SLICE_SDC_FILE) STAGE_PARASITICS=extracted \
+	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(CURDIR)/constraints/ctu_slice.sdc STAGE_PARASITICS=extracted \
 	       STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt \
 	       STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries STAGE_SUMMARY_ONLY=1 > /dev/null || exit 1; \
 	   done && \
 	   $(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
-	    STAGE_BUDGET_SDC=$(SLICE_SDC_FILE) STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries \
+	    STAGE_BUDGET_SDC=$(CURDIR)/constraints/ctu_slice.sdc STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt > /dev/null && \
 	   cat $(SLICE_REPORTS)/final_timing.txt"

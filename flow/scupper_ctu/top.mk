@@ -221,12 +221,12 @@ top-final: top-route
 	     > $(TOP_REPORTS)/final_summaries/none.sdc && \
 	   for corner in slow fast; do \
 	     $(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing_\$$corner CORNERS=\$$corner STAGE_DB=6_final.odb \
-	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(TOP_SDC_FILE) STAGE_PARASITICS=extracted \
+	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(CURDIR)/$(TOP_SDC) STAGE_PARASITICS=extracted \
 	       STAGE_SPEF=$(TOP_RESULTS)/6_final.spef STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt \
 	       STAGE_SUMMARY_DIR=$(TOP_REPORTS)/final_summaries STAGE_SUMMARY_ONLY=1 > /dev/null || exit 1; \
 	   done && \
 	   $(TOP_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
-	    STAGE_BUDGET_SDC=$(TOP_SDC_FILE) STAGE_SUMMARY_DIR=$(TOP_REPORTS)/final_summaries \
+	    STAGE_BUDGET_SDC=$(CURDIR)/$(TOP_SDC) STAGE_SUMMARY_DIR=$(TOP_REPORTS)/final_summaries \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt > /dev/null && \
 	   $(TOP_CAPTURE) RUN_LOG_NAME_STEM=6_capture CAPTURE_DB=6_final.odb CAPTURE_CLOCKS=propagated \
