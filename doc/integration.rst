@@ -139,7 +139,7 @@ The block's IR figures assume bumps on one 50 um grid centred on the outline, 10
      - VDD
      - VSS
 
-The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit a59702e) carries 446 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 10.1 mV on VSS, within the top's share. The run reads 16.0 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.8 mV on VDD and 8.6 mV on VSS (``make ir-feed``). The slice's run reads 0.698% on VSS at 90.8 mW.
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit 3a6b91e) carries 438 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 9.9 mV on VSS, within the top's share. The run reads 15.7 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.52 mV on VDD and 8.43 mV on VSS (``make ir-feed``). The slice's run reads 0.535% on VDD at 89.05 mW.
 
 The two levels' drops add at the slices' cells. The table takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
 
@@ -205,7 +205,7 @@ Uncertainty is 20 ps for setup and 8 ps for hold on every clock, with 5% OCV on 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[18].row_bits[48]`` for ``clk``, ``u_apb.request_data[42]`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[18].row_bits[35]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
+The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[51].row_bits[62]`` for ``clk``, ``u_apb.request_data[53]`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[30].row_bits[43]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
 
 .. list-table::
    :header-rows: 1
@@ -217,42 +217,42 @@ The stream and APB budgets count from the clock's arrival at one reference regis
      - reference register, early to late (ps)
    * - ``clk``
      - SS
-     - 506.3 to 603.4
-     - 567.3 to 653.4
+     - 549.9 to 673.7
+     - 608.5 to 703.1
    * - ``clk``
      - TT
-     - 394.0 to 470.5
-     - 437.6 to 502.2
+     - 432.4 to 532.7
+     - 478.6 to 551.5
    * - ``clk``
      - FF
-     - 331.9 to 399.9
-     - 365.3 to 418.4
+     - 364.0 to 455.6
+     - 405.2 to 465.8
    * - ``pclk``
      - SS
-     - 189.4 to 204.5
-     - 193.3 to 226.7
+     - 194.9 to 213.8
+     - 195.1 to 229.2
    * - ``pclk``
      - TT
-     - 144.1 to 157.5
-     - 148.3 to 173.0
+     - 151.2 to 166.9
+     - 151.4 to 176.8
    * - ``pclk``
      - FF
-     - 119.0 to 130.8
-     - 122.9 to 142.5
+     - 126.0 to 140.3
+     - 126.9 to 147.3
    * - ``scan_clk``
      - SS
      - no view in shift
-     - 541.6 to 626.1
+     - 552.1 to 640.6
    * - ``scan_clk``
      - TT
      - no view in shift
-     - 414.0 to 477.1
+     - 428.4 to 495.4
    * - ``scan_clk``
      - FF
      - no view in shift
-     - 343.1 to 394.5
+     - 359.3 to 413.8
 
-The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit a59702e. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 619.9, 479.3 and 401.0 ps for ``clk`` at SS, TT and FF, 209.2, 160.4 and 133.0 ps for ``pclk``, and 589.7, 451.2 and 374.0 ps for ``scan_clk``.
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit 3a6b91e. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 667.1, 526.5 and 446.8 ps for ``clk`` at SS, TT and FF, 211.3, 163.3 and 136.2 ps for ``pclk``, and 603.4, 468.9 and 393.1 ps for ``scan_clk``.
 
 Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
 
@@ -309,7 +309,7 @@ Timing at the ports
 
 The delays are the time used outside the block, counted from the reference register's arrival above. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
 
-``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit a59702e meets that bound with 405.0 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
+``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit 3a6b91e meets that bound with 333.7 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
 
 Modes and test
 --------------
@@ -335,7 +335,7 @@ Modes and test
      - 0
      - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
 
-The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit a59702e) meets hold by 55.6 ps from the APB domain to the core and by 59.8 ps from the core to the APB domain at FF.
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit 3a6b91e) meets hold by 108.7 ps from the APB domain to the core and by 71.9 ps from the core to the APB domain at FF.
 
 In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
 
@@ -373,13 +373,13 @@ Both levels carry spare cells for a functional fix in metal only. They stand in 
      - clusters
      - where
    * - slice
-     - 53
-     - a 24 um grid over the core, and a second grid offset by 12 um east of the banks, where the lane crossbars stand. Every register lies within 20.4 um of a cluster.
+     - 40
+     - a 22 um grid over the core. Every register lies within 16.3 um of a cluster.
    * - top
      - 81
-     - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 23.7 um of a cluster.
+     - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 21.5 um of a cluster.
 
-The table gives release 1.1, which these notes describe. After it, commit 6cce691 drops the slice's offset grid and takes a 22 um grid, with 40 clusters and every register within 16.3 um of one; that layout is not yet released (run record Spare cells). Its names and connections follow the same rules.
+The table gives release 1.1 as cut again at commit 3a6b91e, which these notes describe. The release's first cut, commit a59702e, had 53 clusters in the slice, on a 24 um grid and a second grid offset by 12 um east of the banks, with every register within 20.4 um of one (run record Spare cells). Its names and connections follow the same rules.
 
 A spare is named ``spare_cNN_ROLE``, and its cluster's tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Inputs of the NAND2, AOI22, AO22 and inverter roles sit on ``spare_cNN_hi``, all other inputs on ``spare_cNN_lo``, so each flop's clock, data, scan input and scan enable are low. Outputs are open. The cells and the tie nets are marked do-not-touch and placed fixed. The flops are on no clock tree and no scan chain.
 
@@ -388,7 +388,7 @@ To make a fix in metal only, start from the released routed database (``6_final.
 1. Find the spares near the fix by query, for example every instance whose name matches ``spare_c*`` within some distance of the cells to be changed, and pick from one cluster where you can.
 2. Clear do-not-touch on the chosen cells and on the tie nets that you change (``setDoNotTouch 0``).
 3. Move each used input off its tie net and onto the logic net, and connect the output to its new loads. Leave unused inputs tied. A spare flop takes its clock from the nearest leaf net of the register tree, and its scan input and enable stay low, so it stays out of the chains.
-4. Route the changed nets alone: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each net whose pins changed, ``global_route -end_incremental``, then ``detailed_route``. Do not place or legalize, since every cell must stay where it is.
+4. Route the changed nets alone: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each net whose pins changed, ``global_route -end_incremental``, then ``detailed_route``. Do not place or legalize, since every cell must stay where it is. Do not run the level's routed timing ECO on the fix: it resizes and buffers, and its threshold-voltage recovery changes cells between SLVT and LVT, which changes the implant layers, a base layer.
 5. Write the database, the GDS and the netlist as a new flow variant, and run the level's sign-off on them.
 
 The fix's sign-off configuration includes the level's limits and adds a ``[frozen]`` table against the released database. It keeps the base layers, the placement, the ports, the pins, the pin order and the outline. Every cell that the fix touches is a spare, so ``base_layers`` and ``placement`` hold. A spare flop put on the clock tree changes the tree's sinks, and it is listed under ``except`` with the reason:
@@ -439,14 +439,14 @@ Hand-off views
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view carries the 5% OCV and the memories' 10% derate inside its arcs. The views model func only, so time shift with the netlist, the SPEF and the shift SDC.
 
-The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (218.1 pF on the top against 239.4 pF here, and 134.7 pF on the slice against 144.9 pF, on the layouts of commit a59702e).
+The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (215.2 pF on the top against 237.1 pF here, and 128.9 pF on the slice against 138.7 pF, on the layouts of commit 3a6b91e).
 
 To time the hierarchy flat, link the top's netlist with the slice's netlist and read each copy's parasitics from the slice's SPEF with ``read_spef -path u_sliceN``. To time the block as a cell, use the top's Liberty and LEF views.
 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.1 (commit a59702e), in its clean checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and the GDS of each level has the same SHA-256 as the GDS that its whole sign-off run judged. The read-back gave the same figures, line for line, as the hand-off build of commit b264f4a, which has the same layouts.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.1 (commit 3a6b91e), in its checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and each manifest's sign-off line names the level's whole run on the same GDS.
 
 .. list-table::
    :header-rows: 1
@@ -455,21 +455,21 @@ Read-back
    * - read
      - result
    * - each GDS in KLayout
-     - ``ctu_slice`` is the only top cell, with 199 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 239 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
+     - ``ctu_slice`` is the only top cell, with 200 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 247 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
    * - top netlist, slice LEF and Liberty, top SPEF, func SDC, all corners
-     - linked with 78,314 instances. Setup +4.2 ps at SS and hold +6.9 ps at FF over all paths, and +7.0 ps and +9.1 ps over the port paths.
+     - linked with 82,287 instances. Setup +0.8 ps at SS and hold +9.9 ps at FF over all paths, and +3.6 ps and +10.9 ps over the port paths.
    * - the same with the shift SDC
-     - setup +3,525.2 ps at SS and hold +6.9 ps at FF
+     - setup +3,453.8 ps at SS and hold +9.9 ps at FF
    * - slice netlist, SPEF and SDC
-     - setup +32.2 ps at SS and hold +11.7 ps at FF in func, hold +11.7 ps at FF in shift
+     - setup +27.3 ps at SS and hold +12.9 ps at FF in func, hold +12.9 ps at FF in shift
    * - top LEF and Liberty alone, in a wrapper of the same ports, one corner a session
-     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +9.0 ps at SS and hold by +8.8 ps at FF (TT +102.4 and +21.3 ps).
+     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +4.5 ps at SS and hold by +5.3 ps at FF (TT +97.5 and +16.6 ps).
    * - slice LEF and Liberty alone
-     - 582 pins, as many as the netlist's port bits. Port paths meet setup by +37.1 ps at SS and hold by +14.9 ps at FF.
+     - 582 pins, as many as the netlist's port bits. Port paths meet setup by +28.2 ps at SS and hold by +18.3 ps at FF.
 
-The models agree with the netlists on the same port paths within 2.1 ps. The top's model is 2.0 ps more optimistic in setup at SS and 0.3 ps more pessimistic in hold at FF, and the slice's model is 2.1 ps more optimistic in hold at FF. Sign-off extracts and times with its own tools. For the same top its hold figures are tighter by up to 1.0 ps, and its setup figures are 0.8 ps tighter at SS but up to 5.2 ps looser at TT and FF (setup +3.4 ps at SS, hold +6.8 ps at FF), so allow for that difference.
+The models agree with the netlists on the same port paths within 5.6 ps. The top's model is 0.9 ps more optimistic in setup at SS and 5.6 ps more pessimistic in hold at FF, and the slice's model is 0.9 ps more optimistic in setup at SS and 2.7 ps more optimistic in hold at FF. Sign-off extracts and times with its own tools. For the same top its setup figure at SS is 0.3 ps tighter (+0.5 ps) and its hold figure at FF 0.2 ps tighter (+9.7 ps), and its setup figures at TT and FF are up to 0.7 ps looser, so allow for that difference. For the slice, sign-off reads setup +31.2 ps at SS, 3.9 ps looser than this read.
 
-The top has 1,382 drivers that read no parasitics, and the slice 916. Of the top's, 1,377 are the open outputs of its spare cells (17 in each of its 81 clusters), which connect to no net, and five are carry outputs of full-adder cells whose nets have no load and no wire. The slice's are the open outputs of its 53 clusters (901) and 15 such carry outputs.
+The top has 1,385 drivers that read no parasitics, and the slice 697. Of the top's, 1,377 are the open outputs of its spare cells (17 in each of its 81 clusters), which connect to no net, and eight are carry outputs of full-adder cells whose nets have no load and no wire. The slice's are the open outputs of its 40 clusters (680) and 17 such carry outputs.
 
 Estimates
 ---------
@@ -479,7 +479,7 @@ The memory macros have typical Liberty views only. They are timed at every corne
 Open and listed items
 ---------------------
 
-The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the clean-checkout ``make signoff`` of release 1.1 (commit a59702e), and from the hand-off build of that checkout.
+The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the ``make signoff`` of release 1.1 (commit 3a6b91e), and from the hand-off build of that checkout.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +489,23 @@ The top's IR drop at the slices stays open in sign-off as a fault of the command
      - figure
      - run
    * - top's static IR drop at the slices, open in sign-off as a fault of the command
-     - sign-off reads 16.0 mV on VDD and 15.7 mV on VSS (2.283% and 2.246%) at the slices' centres, against 1.6% (11.2 mV), at 446 mW; drawn at their landings the slices read 8.8 and 8.6 mV, and the band's own cells read 10.7 mV on VDD and 10.1 mV on VSS. Estimate.
+     - sign-off reads 15.7 mV on VDD and 15.4 mV on VSS (2.240% and 2.204%) at the slices' centres, against 1.6% (11.2 mV), at 438 mW; drawn at their landings the slices read 8.52 and 8.43 mV, and the band's own cells read 10.65 mV on VDD and 9.75 mV on VSS. Estimate.
      - top sign-off and ``make ir-feed``
    * - flat timing across the hierarchy
-     - met: worst +4.6 ps (func setup at SS), hold +5.1 ps at FF in func and in shift
+     - met: worst +0.6 ps (func setup at SS), hold +9.6 ps at FF in func and in shift
      - ``make flat-timing`` on the whole runs
    * - top's sign-off verdict
      - SIGNOFF OPEN, 28 checks pass and ``ir`` is open as above
      - top sign-off
    * - slice's sign-off verdict
-     - SIGNOFF PASS, setup +40.6 ps at SS, hold +11.5 ps at FF, IR 0.698%
+     - SIGNOFF PASS, setup +31.2 ps at SS, hold +12.4 ps at FF, IR 0.535%
      - slice sign-off
    * - top's cell count
-     - 78,307 routed, 1,539 of them spare cells, and 50,528 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
+     - 82,280 placed, 1,539 of them spare cells, and 50,558 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
      - top sign-off
    * - memory layout
      - the memory cells in the GDS are empty, because the kit has none
-     - hand-off build, commit a59702e
+     - hand-off build, commit 3a6b91e
    * - reset and scan arcs in the Liberty views
      - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
-     - hand-off build, commit a59702e
+     - hand-off build, commit 3a6b91e

@@ -444,15 +444,15 @@ On a square grid of pitch P no point is farther than P/√2 from a grid point, a
      - 189.0 um²
    * - share of the cell area after global routing
      - 1.0% of 9,388 um²
-     - 1.4% of 13,214 um²
+     - 1.4% of 13,209 um²
    * - farthest register from a cluster with a flop
      - 16.3 um
-     - 20.8 um
+     - 21.5 um
    * - utilization with and without the spares
      - 56.2% and 55.7% at the start of placement, 62.6% and 62.1% after global routing
      - 74.2% and 74.1% of the core after global routing, with the slices and memories
 
-The figures come from the floorplan check and the global routing report of the layouts that commit 7cdbe1a builds, which are not yet released (run record Spare cells). Release 1.1 has the slice's earlier plan: a 24 um grid with the offset grid, 53 clusters and 1,007 cells, 1.3% of its cell area, every register within 20.4 um of a flop. The floorplan check in CI (``flow/common/check_floorplan.py``) holds each level to this plan: the mix of every cluster, fixed placement, every input on its own cluster's tie net, open outputs, and the reach from every register. Sign-off's checks need no entry for the spares at either level: the structure check accepts their tied inputs and open outputs, and equivalence and the RTL check pass with them in the netlist. Size figures elsewhere in this document count no spares. The integration notes say how a fix finds and uses them.
+The figures come from the floorplan check and the global routing report of release 1.1 as cut again at commit 3a6b91e (run record Spare cells). The release's first cut, commit a59702e, had the slice's earlier plan: a 24 um grid with the offset grid, 53 clusters and 1,007 cells, 1.3% of its cell area, every register within 20.4 um of a flop. The floorplan check in CI (``flow/common/check_floorplan.py``) holds each level to this plan: the mix of every cluster, fixed placement, every input on its own cluster's tie net, open outputs, and the reach from every register. Sign-off's checks need no entry for the spares at either level: the structure check accepts their tied inputs and open outputs, and equivalence and the RTL check pass with them in the netlist. Size figures elsewhere in this document count no spares. The integration notes say how a fix finds and uses them.
 
 Layers
 ~~~~~~

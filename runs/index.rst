@@ -259,6 +259,51 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 13 edges
      - 0
      - 13,394
+   * - slice, threshold-voltage recovery after the routed ECO
+     - b687f81
+     - sign-off, power, IR, slack and electrical only
+     - +31.2
+     - 0
+     - +12.4
+     - 27 edges of one track
+     - 0
+     - 9,482
+   * - top on that slice
+     - b687f81
+     - sign-off, slack only
+     - -6.2
+     - -59.4
+     - +9.7
+     - 92 edges
+     - 0
+     - not read
+   * - top, routed ECO on port budgets read after extraction
+     - 327e901
+     - sign-off, slack only
+     - +0.5
+     - 0
+     - +9.7
+     - 92 edges
+     - 0
+     - not read
+   * - slice, release 1.1 cut again
+     - 3a6b91e
+     - sign-off
+     - +31.2
+     - 0
+     - +12.4
+     - 27 edges of one track
+     - 0
+     - 9,482
+   * - top, release 1.1 cut again
+     - 3a6b91e
+     - sign-off
+     - +0.5
+     - 0
+     - +9.7
+     - 92 edges
+     - 0
+     - 13,399
 
 Records
 -------

@@ -4,33 +4,33 @@ ctu_slice,bench_first_chunk_latency,12
 ctu_slice,bench_rows_per_cycle,1
 ctu_slice,bench_workload_end_ns,13420
 ctu_slice,bench_workload_start_ns,8923
-ctu_slice,cell_area_um2,9447.52
+ctu_slice,cell_area_um2,9482.06
 ctu_slice,core_area_um2,18726.4
 ctu_slice,die_area_um2,19338.2
 ctu_slice,excepted_endpoints,0
 ctu_slice,exceptions,2
-ctu_slice,hold_slack_ns,0.011519
+ctu_slice,hold_slack_ns,0.012425
 ctu_slice,period_ns,0.714
-ctu_slice,power_mw,90.7575
-ctu_slice,setup_slack_ns,0.04059
+ctu_slice,power_mw,89.0521
+ctu_slice,setup_slack_ns,0.031226
 ctu_slice,synth_cells,45914
 ctu_slice,timed_endpoints,42488
-ctu_slice,wire_length_um,687252
+ctu_slice,wire_length_um,664709
 scupper_ctu,bench_cycles,18797
 scupper_ctu,bench_first_chunk_latency,12
 scupper_ctu,bench_rows_per_cycle,1
 scupper_ctu,bench_workload_end_ns,13420
 scupper_ctu,bench_workload_start_ns,8923
-scupper_ctu,cell_area_um2,12986.2
+scupper_ctu,cell_area_um2,13398.8
 scupper_ctu,core_area_um2,36643.6
 scupper_ctu,die_area_um2,125561
 scupper_ctu,excepted_endpoints,292
 scupper_ctu,exceptions,22
-scupper_ctu,hold_slack_ns,0.006815
+scupper_ctu,hold_slack_ns,0.009651
 scupper_ctu,max_delays_ns,10.714
 scupper_ctu,period_ns,0.714
-scupper_ctu,power_mw,445.837
-scupper_ctu,setup_slack_ns,0.003402
-scupper_ctu,synth_cells,50528
+scupper_ctu,power_mw,438.24
+scupper_ctu,setup_slack_ns,0.000459
+scupper_ctu,synth_cells,50558
 scupper_ctu,timed_endpoints,82570
-scupper_ctu,wire_length_um,1.16702e+06
+scupper_ctu,wire_length_um,1.16736e+06

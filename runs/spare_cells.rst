@@ -3,21 +3,24 @@ Spare cells
 
 Release 1.1 adds spare cells to both levels, so that a later functional fix can be made in metal only. The floorplan step of each level places clusters of 19 spare cells on the grid that the specification's floorplan section derives, fixes them and ties their inputs, before global placement. The flow then runs as before, except that the slice now also gets the routed timing ECO that the top had. This record compares the layouts with release 1.0 and explains what moved.
 
-Release 1.1 (commits b264f4a and a59702e, which hold the same layouts) has a slice grid of 24 um and a second grid offset over the lane crossbars. After the release, commit 6cce691 drops the slice's offset grid and takes a 22 um pitch, and commit 7cdbe1a raises the hold margin of the top's routed ECO from 5 to 10 ps; the top's spare plan is the same throughout. Their layouts are not released: a release needs a clean-checkout ``make signoff``, the release runs and the hand-off build of its commit, which the runs below do not complete. Unless a row names another run, the figures of release 1.1 come from its clean-checkout ``make signoff`` (release record Release 1.1), and those of the later commits from the runs that the section Layouts after the release names. The flow's figures are those of its final reports: the layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
+Release 1.1 was first cut at commit a59702e, which holds the layouts of b264f4a, with a slice grid of 24 um and a second grid offset over the lane crossbars. After that cut, commit 6cce691 drops the slice's offset grid and takes a 22 um pitch, commit 7cdbe1a raises the hold margin of the top's routed ECO from 5 to 10 ps, commit b687f81 adds a threshold-voltage recovery to the routed ECO of both levels, and commits 76232b0 to 3a6b91e read the port budgets on extracted wires in the top's ECO and one corner at a time in the final reports. Release 1.1 was cut again at commit 3a6b91e (release record Release 1.1). The top's spare plan is the same throughout. Unless a row names another run, the figures of the two cuts come from their clean-checkout ``make signoff``, and those of 7cdbe1a from the runs that the section Layouts after the release names. The flow's figures are those of its final reports: the layouts are reproduced exactly at the fixed thread count. Every power and IR figure rests on the typical-only memory views and is an estimate.
 
 .. list-table:: Slice
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure
      - 1.0
-     - 1.1 (a59702e)
+     - first cut of 1.1 (a59702e)
      - 7cdbe1a
+     - 1.1 (3a6b91e)
    * - spare clusters and cells
      - none
      - 53 and 1,007
      - 40 and 760
+     - 40 and 760
    * - cells at synthesis, without the spares
+     - 45,914
      - 45,914
      - 45,914
      - 45,914
@@ -25,108 +28,134 @@ Release 1.1 (commits b264f4a and a59702e, which hold the same layouts) has a sli
      - 58,194
      - 58,390
      - 58,708
+     - 58,708
    * - utilization after global routing, with and without the spares
      - 61.6%
      - 62.5% and 61.8%
+     - 62.6% and 62.1%
      - 62.6% and 62.1%
    * - SLVT share of the cells
      - 16.6%
      - 18.6%
      - 21.6%
+     - 4.2%
    * - setup slack at SS, sign-off
      - +30.4 ps
      - +40.6 ps
+     - +31.2 ps
      - +31.2 ps
    * - hold slack at FF, sign-off
      - +11.4 ps
      - +11.5 ps
      - +12.4 ps
+     - +12.4 ps
    * - power on the workload's streaming window
      - 88.8 mW
      - 90.8 mW
      - 91.3 mW
+     - 89.05 mW
    * - static IR drop, sign-off, worst rail
      - 4.18 mV (VSS)
      - 4.89 mV (VSS)
      - 3.74 mV (VDD); 3.44 mV on VSS
+     - 3.74 mV (VDD); 3.31 mV on VSS
    * - routed wire
      - 654,527 um
      - 687,252 um
+     - 664,709 um
      - 664,709 um
    * - global routing overflow after repair, gcell edges over the adjusted capacity
      - 19
      - 24
      - 27
+     - 27
    * - router violations
+     - 0
      - 0
      - 0
      - 0
 
 .. list-table:: Top
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure
      - 1.0
-     - 1.1 (a59702e)
+     - first cut of 1.1 (a59702e)
      - 7cdbe1a
+     - 1.1 (3a6b91e)
    * - spare clusters and cells
      - none
+     - 81 and 1,539
      - 81 and 1,539
      - 81 and 1,539
    * - cells at synthesis, without the spares
      - 50,426
      - 50,528
      - 50,371
+     - 50,558
    * - cells as routed, without the spares
      - 81,737
      - 76,768
      - 79,563
+     - 80,741
    * - utilization after global routing, with and without the spares, of the core with the slices and memories
      - not read
      - 73.9% and 73.8%
+     - 74.2% and 74.1%
      - 74.2% and 74.1%
    * - SLVT share of the cells
      - 16.2%
      - 23.4%
      - 22.3%
+     - 3.3%
    * - setup slack at SS, sign-off
      - +3.7 ps
      - +3.4 ps
      - +7.7 ps
+     - +0.5 ps
    * - hold slack at FF, sign-off
      - +6.7 ps (func), +9.6 ps (shift)
      - +6.8 ps (func), +7.0 ps (shift)
      - +9.5 ps (func), +9.5 ps (shift)
+     - +9.7 ps (func), +9.7 ps (shift)
    * - power on the workload's streaming window, with the four slices
      - 438.4 mW
      - 445.8 mW
      - 449.1 mW
+     - 438.2 mW
    * - static IR drop at the slices' centres, sign-off (a fault of the command)
      - 15.6 mV
      - 16.0 mV
      - 16.1 mV (VDD), 15.8 mV (VSS)
+     - 15.7 mV (VDD), 15.4 mV (VSS)
    * - IR drop at the band's own cells (``make ir-feed``)
      - 10.16 mV (VDD), 9.65 mV (VSS)
      - 10.60 mV (VDD), 9.94 mV (VSS)
      - 11.15 mV (VDD), 10.31 mV (VSS)
+     - 10.65 mV (VDD), 9.75 mV (VSS)
    * - IR drop at the slices' landings (``make ir-feed``)
      - 8.38 mV (VDD), 8.46 mV (VSS)
      - 8.77 mV (VDD), 8.57 mV (VSS)
      - 8.92 mV (VDD), 8.77 mV (VSS)
+     - 8.52 mV (VDD), 8.43 mV (VSS)
    * - IR sum at the slices' worst cells
      - 12.00 mV (VDD), 12.63 mV (VSS)
      - 12.76 mV (VDD), 13.46 mV (VSS)
      - 12.67 mV (VDD), 12.21 mV (VSS)
+     - 12.26 mV (VDD), 11.74 mV (VSS)
    * - flat timing: worst slack, and hold on the paths that cross a slice boundary
      - +3.8 ps, 32.4 ps
      - +4.6 ps, 5.1 ps
      - +8.7 ps, 12.0 ps
+     - +0.6 ps, 14.6 ps
    * - global routing overflow after repair, gcell edges over the adjusted capacity
      - 15
      - 374
      - 13
+     - 92
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -341,10 +370,40 @@ These trials ran in scratch checkouts of commit 6cce691 at the fixed thread coun
 - **Slack for power in the repair after the tree.** With the repair's setting that gives slack beyond its target back for area and power, the repair after the tree resized 22,821 cells instead of 34,744, and sign-off (``--only power,ir,slack``) read 90.6 mW, against 91.3 mW without it on the same floorplan, within the spread above. It was not kept.
 - **Hold margin of the top's routed ECO.** On the top of 6cce691, a hold margin of 7 ps instead of 5 ps changed two cells and left sign-off's hold at +8.8 ps, since the flow reads the limiting scan hop above 7 ps, and the final report at -0.2 ps. A margin of 10 ps is commit 7cdbe1a (above); its +9.5 ps is still 0.1 ps under release 1.0's shift-mode figure.
 
+Threshold-voltage recovery
+--------------------------
+
+The power split above puts the slice's excess over release 1.0 in the repair's own cells, and their threshold mix shows why: the slice of 7cdbe1a has 12,817 SLVT cells against 9,681 in release 1.0's, with 505 ``BUFx6f`` rebuffers in SLVT against 253. The repair gives a cell the low threshold while its path still misses, and keeps it there once later steps have given the path slack to spare. The kit's SLVT cells take 5 to 18% more internal energy a transition than their LVT twins of the same drive (``BUFx3`` in the typical tables: 0.34 against 0.29 fJ at the smallest slew and load), and more leakage.
+
+Commit b687f81 therefore adds a threshold-voltage recovery (``flow/common/vt_recover.tcl``) to the routed ECO's session at both levels. It takes each SLVT cell off the clock nets and outside the spares, in order of the setup slack through it, and changes it to the LVT cell of the same function and drive while that slack stays 1 ps above a floor; then it undoes every change on and beside a path that ends under the floor. The kit's LVT and SLVT cells have the same outline and pin shapes and differ only in their implant layers, so no wire changes and the routed database stays routed. The slice's floor is 32 ps, 2 ps above its ECO margin; the top's is 8 ps, 3 ps above its ECO margin.
+
+On the slice, which is the slice of 6cce691 up to its ECO, the recovery changed 10,297 of the 12,817 SLVT cells and undid 26 changes beside paths under the floor. The flow's setup went from +31.6 to +31.4 ps, and hold stayed at +12.9 ps at FF. Sign-off's power, IR, slack and electrical checks on that slice (``--only power,ir,slack,electrical``) read 89.05 mW (from 91.27 mW), 3.74 mV on VDD and 3.31 mV on VSS, setup +31.2 ps and hold +12.4 ps at FF, all as before except the power. Sign-off's power table splits the 2.22 mW that the recovery saves as 1.16 mW in the logic from synthesis, 0.98 mW in the setup rebuffers and 0.06 mW in the rebuilt logic; the registers, the clock tree, the hold buffers and the ports draw as before. The slice then draws 0.25 mW (0.3%) more than release 1.0's, with 4.2% of its cells in SLVT (``make targets``, spares counted) against 16.6%.
+
+The slice's new timing views changed the top's synthesis and every stage after it, as every change of the slice does. On that top the recovery changed 12,296 SLVT cells, and sign-off's slack check failed: setup -6.2 ps at SS on ``in_tag[23]`` into ``u_stream_in.tag_q[23]``, 25 endpoints under 0. The routed ECO had read the same path at +3.3 ps. The CI dry run of b687f81, from a clean clone with ``.ci/run`` and an empty HOME, failed the slack check on the same top, whose final report read -15.4 ps on the same inputs: 12 passed, 1 failed, 2,501 s.
+
+The port budgets count from the register nearest the mean clock arrival at the registers, and that register is chosen when the constraints are read. Two readings of it differed from sign-off's:
+
+- The routed ECO read the constraints before it extracted any wire. Commit 327e901 lets a level read them again once the wires are extracted (``ECO_BUDGETS_EXTRACTED``), and the top's route settings ask for it (commit 76232b0). On the same top the ECO then read the inputs at -15.8 ps before its repair, took one hold buffer out of each failing input path, and ended at +0.9 ps of setup and +9.8 ps of hold at FF.
+- The final reports read the SDC written at global route, whose reference register no longer lay at the mean arrival once the ECO had changed the tree. With both corners loaded, the constraints pick the register nearest the mean at both corners, while sign-off loads one corner at a time. Commits f2ef9c0 and 3a6b91e make each level's final report take its slack summaries from two sessions of one corner each, which read the level's constraints on the extracted wires. On the top they read setup +0.8 ps at SS and hold +9.5 ps at FF, as the ECO did; the report of both corners had read -6.1 ps. On the slice they read setup +31.3 ps and hold +3.0 ps at FF, where the report of both corners read +12.9 ps: the FF session counts the budgets from the FF mean, and the slice's constraints give the flow no port driver, which sign-off's port check adds. The hold path is the input ``in_data[22]`` into its port register.
+
+The ECO ended 4 ps short of its 5 ps margin. Its worst path runs from the schema store ``u_control.u_schema.u_macro`` into ``u_control.chunk_count[1][9]``: the store's clock arrives 114 ps after that register's at SS, since the flow hangs each memory on a copy of its nearest leaf driver, and that leaf lies on a later branch of the tree than the chunk counters. The path's logic is already SLVT with five ``BUFx12f`` rebuffers. Three ECO variants on a copy of the build changed nothing that counts: a margin of 10 ps ended at +0.6 ps, the repair's setting that routes a round for any gain and adds rounds at +1.0 ps, and its setting that spends area on the worst paths at +0.9 ps. None was kept. Hanging the memories one stage higher in the tree would clock the store earlier by about one buffer's delay, some 30 to 50 ps at SS, but it changes the top's tree, and with it the hold of the memories' inputs and every stage after the tree; it was not tried.
+
+Release 1.1 was cut again at commit 3a6b91e, whose layouts are those of 327e901: the later commits change only the final reports. Its ``make signoff`` (release record Release 1.1) reads the slice as above, and the top at setup +0.5 ps at SS, on the schema store's path into ``chunk_count[1][9]``, and hold +9.7 ps at FF in both modes, on the scan hop from bit 221 to bit 222 of entry 1 of ``g_queue[1]``. The top draws 438.2 mW with the four slices (release 1.0: 438.4 mW), of which its own cells draw 75.0 mW; 3.3% of the top's cells and 4.2% of the slice's are SLVT (``make targets``, spares counted). ``make ir-feed`` reads the slices' landings at 8.52 mV on VDD and 8.43 mV on VSS, the sums at the slices' worst cells at 12.26 and 11.74 mV, and the band's own cells at 10.65 mV on VDD and 9.75 mV on VSS, 0.55 mV inside the limit. ``make flat-timing`` passes with +0.6 ps, and the paths that cross a slice boundary meet setup by 7.9 ps and hold by 14.6 ps.
+
+Against release 1.0 these figures remain worse, each with its cause:
+
+- the top's setup slack, +0.5 against +3.7 ps, and with it the flat worst slack, +0.6 against +3.8 ps: the schema store's clock arrives 114 ps after the chunk counters', as above;
+- the slice's power, 89.05 against 88.8 mW (+0.3%), within the 88.6 to 91.3 mW over which the layouts of this record spread;
+- the band's drop on VDD, 10.65 against 10.16 mV, the landings on VDD, 8.52 against 8.38 mV, and the VDD sum, 12.26 against 12.00 mV. The band's worst cell is the stream input register ``u_stream_in.data_q[706]`` at (179.3, 3.0) um on the south edge, in the stretch between x = 150 and 200 um where the top's global route also leaves 76 of its 92 edges over the adjusted capacity. The current of the cells in that stretch was not split further;
+- the global route's overflow after repair, 92 gcell edges at the top (release 1.0: 15) and 27 at the slice (19), all with free tracks, and the detailed route ends with no violation at both levels;
+- the hold of the paths that cross a slice boundary, 14.6 against 32.4 ps, above the top's own worst hold of 9.7 ps.
+
+The VSS figures of the band, the landings and the sum, the top's power and hold, the slice's drop and hold, and both SLVT shares are at release 1.0's figures or better.
+
 Picture
 -------
 
-The pictures show the layouts of commit 7cdbe1a: each level's placed cells in grey, macros and slices in green, and the spare clusters in red. The build draws them from the final DEF with ``flow/common/spare_map.py``.
+The pictures show the layouts of commit 3a6b91e, release 1.1 as cut again: each level's placed cells in grey, macros and slices in green, and the spare clusters in red. The build draws them from the final DEF with ``flow/common/spare_map.py``.
 
 .. image:: ../doc/images/ctu_slice_spares.png
    :width: 300
@@ -368,7 +427,7 @@ The floorplan check holds both levels to the plan in CI. As a check that it can 
    FAIL  spare reach            19308 registers, the farthest 23.7 um from a cluster with a flop (at most 15): u_null_path.column_data\[49\]$_DFFE_PP_
    check_floorplan: scupper_ctu: 2 of the checks failed
 
-The unchanged DEF passes every group, with the farthest register 23.7 um from a cluster that holds a flop. In the release's top, on the new slice, the farthest register lies 20.8 um away, and in the release's slice 16.3 um.
+The unchanged DEF passes every group, with the farthest register 23.7 um from a cluster that holds a flop. In the top of 7cdbe1a the farthest register lies 20.8 um away, in the top of release 1.1 as cut again at 3a6b91e 21.5 um, and in the slice of both 16.3 um.
 
 Sign-off settings
 -----------------
