@@ -394,11 +394,11 @@ Against release 1.0 these figures remain worse, each with its cause:
 
 - the top's setup slack, +0.5 against +3.7 ps, and with it the flat worst slack, +0.6 against +3.8 ps: the schema store's clock arrives 114 ps after the chunk counters', as above;
 - the slice's power, 89.05 against 88.8 mW (+0.3%), within the 88.6 to 91.3 mW over which the layouts of this record spread;
-- the band's drop on VDD, 10.65 against 10.16 mV, the landings on VDD, 8.52 against 8.38 mV, and the VDD sum, 12.26 against 12.00 mV. The band's worst cell is the stream input register ``u_stream_in.data_q[706]`` at (179.3, 3.0) um on the south edge, in the stretch between x = 150 and 200 um where the top's global route also leaves 76 of its 92 edges over the adjusted capacity. The current of the cells in that stretch was not split further;
+- the band's drop, 10.65 against 10.16 mV on VDD and 9.75 against 9.65 mV on VSS, the landings on VDD, 8.52 against 8.38 mV, and the VDD sum, 12.26 against 12.00 mV. The band's worst cell is the stream input register ``u_stream_in.data_q[706]`` at (179.3, 3.0) um on the south edge, in the stretch between x = 150 and 200 um where the top's global route also leaves 76 of its 92 edges over the adjusted capacity. The current of the cells in that stretch was not split further;
 - the global route's overflow after repair, 92 gcell edges at the top (release 1.0: 15) and 27 at the slice (19), all with free tracks, and the detailed route ends with no violation at both levels;
 - the hold of the paths that cross a slice boundary, 14.6 against 32.4 ps, above the top's own worst hold of 9.7 ps.
 
-The VSS figures of the band, the landings and the sum, the top's power and hold, the slice's drop and hold, and both SLVT shares are at release 1.0's figures or better.
+The landings and the sum on VSS, the top's power and hold, the slice's drop and hold, and both SLVT shares are at release 1.0's figures or better.
 
 Picture
 -------
