@@ -303,6 +303,7 @@ module ctu_stream_in
   logic last_row_possible;
   logic store_start_now;
   logic store_start_soon;
+  logic store_start_ahead;
   logic store_parity_now;
 
   assign at_boundary = mode ? &slot_fresh : row_next == '0;
@@ -314,6 +315,10 @@ module ctu_stream_in
   assign store_start_now = mode ? slot_count_next[0] == '0 && slot_total[0] != '0 : boundary_now;
   assign store_start_soon = mode ? in_ready_q && !ahead_next[0] && slot_count_next[0] + 11'd1 >= slot_total[0] : boundary_soon;
   assign store_parity_now = mode ? parity_next ^ ahead_next[0] : parity_next;
+
+  // A slot 0 that is a block ahead with at most one item left starts block k+2,
+  // in the store half of block k, on the beat after one that closes block k.
+  assign store_start_ahead = mode && in_ready_q && ahead_next[0] && slot_count_next[0] + 11'd1 >= slot_total[0] && &slot_near_end;
 
   // predictive release of row 127
   logic [3:0] release_q;
@@ -409,7 +414,8 @@ module ctu_stream_in
   logic credits_ready;
   logic ready_next;
 
-  assign hold_occupancy = nullable_any && ((store_start_now && occupied_now[store_parity_now]) || (store_start_soon && occupied_now[!parity_next]));
+  assign hold_occupancy = nullable_any && ((store_start_now && occupied_now[store_parity_now]) || (store_start_soon && occupied_now[!parity_next]) ||
+                          (store_start_ahead && occupied_now[parity_next]));
   assign hold_boundary = (stop_at_boundary || output_backlog) && (boundary_now || boundary_soon);
   assign hold_release = last_row_possible && !release_ok;
   assign credits_ready = &(credit_ok | ~reach) && (!bitmap_reach || bitmap_credit_next != '0);
