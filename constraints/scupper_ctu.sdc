@@ -161,6 +161,10 @@ if {$mode in {func flow}} {
   set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n] -to $clear_pins
   # presetn reaches the APB synchronizer within one pclk period.
   set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to $clear_pins
+  # The APB side takes rst_n as data through a two-flop synchronizer (ctu_sync)
+  # within one pclk period.
+  set core_alive_first [get_cells {u_core_alive_sync.first_stage*}]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $core_alive_first
 
   # in_ready and out_valid are ANDed with rst_n after their registers, so that
   # no transfer completes while the core is in reset. The bound is one core
@@ -175,6 +179,8 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_ports rst_n] -to $clear_pins
   # The synchronizers release on their own clock, so the assertion has no hold check.
   set_false_path -hold -from [get_ports presetn] -to $clear_pins
+  # The synchronizer's first stage may go metastable, so no hold check applies.
+  set_false_path -hold -from [get_ports rst_n] -to $core_alive_first
   # The gate only forces the outputs low, which no hold check concerns.
   set_false_path -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
   # The gate only forces apb_pready low, which no hold check concerns.

@@ -80,13 +80,13 @@ module scupper_ctu
     .rst_sync_n (apb_rst_n)
   );
 
-  // The core reset seen on the APB clock. rst_n clears it at once, so an access
-  // to a core resource fails from the start of a core reset.
-  ctu_reset_sync u_core_alive_sync (
-    .clk        (apb_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_alive)
+  // The core reset seen on the APB clock. rst_n is taken as data through two
+  // flops that no reset clears, so every APB register sees it at one pclk edge.
+  ctu_sync u_core_alive_sync (
+    .clk   (apb_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_alive)
   );
 
   // one reset register per slice, placed beside it

@@ -86,10 +86,25 @@ reason = "the response is held from before the acknowledge rises until the reque
 
 # Resets
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_alive_sync.first_stage"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a two-flop reset synchronizer in each domain that they clear"
+reason = "the core reset as the APB side sees it, taken as data through a two-flop synchronizer on pclk that no reset clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the two-flop reset synchronizer on clk, the only domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous APB reset, asserted at once and released through the two-flop reset synchronizer on pclk, the only domain that it clears"
 
 [[crossing]]
 scheme = "other"

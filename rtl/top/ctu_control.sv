@@ -292,8 +292,8 @@ module ctu_control
       settle <= '0;
       armed <= 1'b0;
       serve_state <= SERVE_IDLE;
+      // Keep response_data, because the APB side may still be taking it.
       acknowledge <= 1'b0;
-      response_data <= '0;
       held_kind <= '0;
       held_write <= 1'b0;
       held_entry <= '0;
