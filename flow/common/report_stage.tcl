@@ -27,11 +27,15 @@ if {$parasitics eq "extracted"} {
 # A session of one corner therefore writes that corner's slack summaries to
 # STAGE_SUMMARY_DIR and stops, and the session of both corners takes the
 # summaries from there.
+# STAGE_BUDGET_SDC lists every file that sign-off reads for the mode, port
+# drivers included.
 if {[info exists ::env(STAGE_BUDGET_SDC)] && $::env(STAGE_BUDGET_SDC) ne ""} {
   set ::clock_tree_built 1
-  read_sdc $::env(STAGE_BUDGET_SDC)
+  foreach file $::env(STAGE_BUDGET_SDC) {
+    read_sdc $file
+    puts "stage report: constraints from $file on the built tree"
+  }
   set_propagated_clock [all_clocks]
-  puts "stage report: port budgets from $::env(STAGE_BUDGET_SDC) on the built tree"
 }
 set summary_dir ""
 if {[info exists ::env(STAGE_SUMMARY_DIR)] && $::env(STAGE_SUMMARY_DIR) ne ""} {

@@ -182,7 +182,7 @@ slice-final: slice-route
 	  "$(SLICE_ROUTE_FLOW) do-gds > /dev/null && ls -l $(SLICE_FINAL_GDS)"
 	@$(STAGE) --name slice-final-report --stamp $(SLICE_STAMPS)/final_report \
 	  --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/common/report_stage.tcl \
-	    constraints/ctu_slice.sdc \
+	    $(SLICE_SDC) \
 	    $(SLICE_ROUTE_SETTINGS) \
 	  --outputs $(SLICE_REPORTS)/final_timing.txt -- \
 	  "rm -rf $(SLICE_REPORTS)/final_summaries && mkdir -p $(SLICE_REPORTS)/final_summaries && \
@@ -190,12 +190,12 @@ slice-final: slice-route
 	     > $(SLICE_REPORTS)/final_summaries/none.sdc && \
 	   for corner in slow fast; do \
 	     $(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing_\$$corner CORNERS=\$$corner STAGE_DB=6_final.odb \
-	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC=$(CURDIR)/constraints/ctu_slice.sdc STAGE_PARASITICS=extracted \
+	       STAGE_SDC=../reports/final_summaries/none.sdc STAGE_BUDGET_SDC='$(addprefix $(CURDIR)/,$(SLICE_SDC))' STAGE_PARASITICS=extracted \
 	       STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt \
 	       STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries STAGE_SUMMARY_ONLY=1 > /dev/null || exit 1; \
 	   done && \
 	   $(SLICE_REPORT) RUN_LOG_NAME_STEM=6_timing STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
-	    STAGE_BUDGET_SDC=$(CURDIR)/constraints/ctu_slice.sdc STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries \
+	    STAGE_BUDGET_SDC='$(addprefix $(CURDIR)/,$(SLICE_SDC))' STAGE_SUMMARY_DIR=$(SLICE_REPORTS)/final_summaries \
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(SLICE_REPORTS)/final_timing.txt > /dev/null && \
 	   cat $(SLICE_REPORTS)/final_timing.txt"
