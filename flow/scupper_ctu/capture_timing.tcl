@@ -84,11 +84,15 @@ foreach domain {core apb} {
 }
 
 # Slack of one group of paths
+# A group with no paths or with negative slack is listed in ::capture_misses,
+# which fails the stage once the report is written.
+set ::capture_misses {}
 proc slack_line {out title corner delay args} {
   set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 1e6 {*}$args]
   if {![llength $paths]} {
     puts $out [format "%-34s no paths" $title]
+    lappend ::capture_misses "$title: no paths"
     return
   }
   set worst ""
@@ -106,6 +110,9 @@ proc slack_line {out title corner delay args} {
   }
   puts $out [format "%-34s worst %9.1f ps  total %9.1f ps  failing %5d of %6d endpoints" \
     $title $worst $total $failing [llength $paths]]
+  if {$worst < 0} {
+    lappend ::capture_misses [format "%s: worst %.1f ps" $title $worst]
+  }
 }
 
 set out [open $::env(CAPTURE_REPORT) w]
@@ -140,5 +147,15 @@ foreach {from to} {apb core core apb} {
     -to [get_clocks ${to}_capture] -group_path_count 3 -digits 1 >> $::env(CAPTURE_REPORT).paths
 }
 report_checks -path_delay min -scenes fast {*}$registers -group_path_count 5 -digits 1 >> $::env(CAPTURE_REPORT).paths
+
+# Judge the groups
+if {[llength $::capture_misses]} {
+  puts $out ""
+  puts $out "CAPTURE TIMING FAIL: [join $::capture_misses {; }]"
+  close $out
+  utl::error FLW 951 "capture timing: [llength $::capture_misses] groups fail, see $::env(CAPTURE_REPORT)"
+}
+puts $out ""
+puts $out "CAPTURE TIMING PASS: every group has paths and no negative slack"
 close $out
 puts "capture timing: wrote $::env(CAPTURE_REPORT)"

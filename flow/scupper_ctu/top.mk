@@ -113,7 +113,7 @@ top-place: top-floorplan
 	    PLACED_DEF=$(TOP_PLACED_DEF) PLACED_REPORT=$(TOP_REPORTS)/placed_timing.txt \
 	    FAILING_PATHS_TCL=$(CURDIR)/tools/top/failing_paths.tcl > /dev/null && \
 	   $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/capture_timing.tcl RUN_LOG_NAME_STEM=3_capture \
-	    CAPTURE_DB=3_place.odb CAPTURE_CLOCKS=ideal CAPTURE_REPORT=$(TOP_REPORTS)/capture_timing.txt > /dev/null && \
+	    CAPTURE_DB=3_place.odb CAPTURE_CLOCKS=ideal CAPTURE_REPORT=$(TOP_REPORTS)/capture_timing.txt > /dev/null || { cat $(TOP_REPORTS)/capture_timing.txt; exit 1; }; \
 	   { echo; echo 'Setup repair after detailed placement, flow constraints, both corners:'; \
 	     grep -h -A2 '^setup repair:' $(TOP_BUILD)/logs/3_5_place_dp.log; } >> $(TOP_REPORTS)/placed_timing.txt && \
 	   cat $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/capture_timing.txt"
@@ -159,7 +159,7 @@ top-cts: top-place
 	  "$(TOP_REPORT) RUN_LOG_NAME_STEM=4_report STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc \
 	    STAGE_PARASITICS=placement STAGE_REPORT=$(TOP_REPORTS)/cts_timing.txt > /dev/null && \
 	   $(TOP_CAPTURE) RUN_LOG_NAME_STEM=4_capture CAPTURE_DB=4_cts.odb CAPTURE_CLOCKS=propagated \
-	    CAPTURE_REPORT=$(TOP_REPORTS)/capture_cts.txt > /dev/null && \
+	    CAPTURE_REPORT=$(TOP_REPORTS)/capture_cts.txt > /dev/null || { cat $(TOP_REPORTS)/capture_cts.txt; exit 1; }; \
 	   cat $(TOP_REPORTS)/cts_timing.txt $(TOP_REPORTS)/capture_cts.txt"
 
 # Global routing with repair, detailed routing, a timing ECO on extracted
@@ -230,7 +230,7 @@ top-final: top-route
 	    STAGE_PARASITICS=extracted STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    STAGE_REPORT=$(TOP_REPORTS)/final_timing.txt > /dev/null && \
 	   $(TOP_CAPTURE) RUN_LOG_NAME_STEM=6_capture CAPTURE_DB=6_final.odb CAPTURE_CLOCKS=propagated \
-	    CAPTURE_SPEF=$(TOP_RESULTS)/6_final.spef CAPTURE_REPORT=$(TOP_REPORTS)/capture_final.txt > /dev/null && \
+	    CAPTURE_SPEF=$(TOP_RESULTS)/6_final.spef CAPTURE_REPORT=$(TOP_REPORTS)/capture_final.txt > /dev/null || { cat $(TOP_REPORTS)/capture_final.txt; exit 1; }; \
 	   cat $(TOP_REPORTS)/final_timing.txt $(TOP_REPORTS)/capture_final.txt"
 	@$(STAGE) --name top-routed-image --stamp $(TOP_STAMPS)/routed_image \
 	  --inputs $(TOP_FINAL_DEF) flow/scupper_ctu/picture.tcl \
