@@ -39,9 +39,9 @@ Each run plays its cases, checks every output beat against the model and ends wi
      - R18, R20
      - passes (commit 75d415c)
    * - ``errors``
-     - ``in_last`` on wrong rows in forward mode, and in reverse mode swapped chunks, ``in_last`` early or missing, and a misaligned block. Checks each error flag, its clearing by a write of 1, the 128-row block length and the rows after an error.
-     - R1, R8
-     - passes (commit 75d415c)
+     - ``in_last`` on wrong rows in forward mode, and in reverse mode swapped chunks, ``in_last`` early or missing, and a misaligned block. Checks each error flag, its clearing by a write of 1, the 128-row block length and the rows after an error. Then reverse blocks with 17 bitmap beats each, in which slots 0, 1 and 3 run one block ahead of a slow slot 2, and four rounds of random slot rates with slot 0 ahead. Every row must match the model, so a block's first bitmap beat must wait while the bitmaps of the block before last are still in the store.
+     - R1, R2, R8
+     - fails on the RTL of commit 3ef1ff4 (rows 64 to 127 of the first such block carry the header bits of the block after next), passes on the RTL of commit 89407b5
    * - ``apb``
      - The register map, schema entries in both halves, ``in_ready`` low before the first commit, a commit ignored while one is busy, and schema accesses during a load.
      -

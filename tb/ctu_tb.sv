@@ -21,6 +21,7 @@ module ctu_tb;
   localparam int ABUSE_MISALIGNED = 3;
   localparam int ABUSE_EXTRA_LAST = 5;
   localparam int ABUSE_EMPTY_SLOT = 6;
+  localparam int ABUSE_RUN_AHEAD = 8;
   localparam int FLAG_EXPECT_ERROR = 1 << 8;
   localparam int FLAG_CAPTURE = 1 << 9;
 
@@ -274,6 +275,11 @@ module ctu_tb;
   bit early_last_done = 1'b0;
   bit junk_done = 1'b0;
 
+  // slots that run one block ahead, and the percentage of beats in which each slot offers an item
+  bit [3:0] ahead_slots = '0;
+  int ahead_percent [4] = '{100, 100, 100, 100};
+  int ahead_taken = 0;
+
   // reverse block state: per source uid and slot, next and end item index
   int reverse_next [int];
   int reverse_end [int];
@@ -359,6 +365,29 @@ module ctu_tb;
     return count;
   endfunction
 
+  // A slot that has carried all of the oldest block goes on with the next one. Beats with
+  // no slot valid are allowed, so a slow slot leaves the fast ones waiting on the bus.
+  function automatic void pick_run_ahead(int uid);
+    int next_uid;
+
+    next_uid = -1;
+    if (source_queue.size() > 1 && source_queue[1].reverse) begin
+      next_uid = source_queue[1].uid;
+      if (!source_queue[1].begun) prepare_reverse(next_uid, source_queue[1].block);
+    end
+    for (int s = 0; s < 4; s++) begin
+      beat_slot_used[s] = 1'b0;
+      beat_slot_next_block[s] = 1'b0;
+      if ($urandom_range(99) >= ahead_percent[s]) continue;
+      if (reverse_left(uid, s) > 0) begin
+        beat_slot_used[s] = 1'b1;
+      end else if (ahead_slots[s] && next_uid >= 0 && reverse_left(next_uid, s) > 0) begin
+        beat_slot_used[s] = 1'b1;
+        beat_slot_next_block[s] = 1'b1;
+      end
+    end
+  endfunction
+
   function automatic void present_reverse();
     int uid;
     int next_uid;
@@ -380,20 +409,24 @@ module ctu_tb;
     end
 
     // pick slots
-    any = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      beat_slot_used[s] = 1'b0;
-      beat_slot_next_block[s] = 1'b0;
-      if (reverse_left(uid, s) > 0 && $urandom_range(99) < slot_percent) begin
-        beat_slot_used[s] = 1'b1;
-        any = 1'b1;
-      end
-    end
-    if (!any) begin
+    if (source_queue[0].abuse == ABUSE_RUN_AHEAD) begin
+      pick_run_ahead(uid);
+    end else begin
+      any = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        if (!any && reverse_left(uid, s) > 0) begin
+        beat_slot_used[s] = 1'b0;
+        beat_slot_next_block[s] = 1'b0;
+        if (reverse_left(uid, s) > 0 && $urandom_range(99) < slot_percent) begin
           beat_slot_used[s] = 1'b1;
           any = 1'b1;
+        end
+      end
+      if (!any) begin
+        for (int s = 0; s < 4; s++) begin
+          if (!any && reverse_left(uid, s) > 0) begin
+            beat_slot_used[s] = 1'b1;
+            any = 1'b1;
+          end
         end
       end
     end
@@ -401,7 +434,7 @@ module ctu_tb;
     left_after = 0;
     used = 0;
     for (int s = 0; s < 4; s++) begin
-      left_after += reverse_left(uid, s) - (beat_slot_used[s] ? 1 : 0);
+      left_after += reverse_left(uid, s) - ((beat_slot_used[s] && !beat_slot_next_block[s]) ? 1 : 0);
       used += beat_slot_used[s] ? 1 : 0;
     end
     done = (left_after == 0);
@@ -811,8 +844,12 @@ module ctu_tb;
     end
     for (int s = 0; s < 4; s++) begin
       if (beat_slot_used[s]) begin
-        if (beat_slot_next_block[s]) reverse_next[source_queue[1].uid * 4 + s]++;
-        else reverse_next[head_uid * 4 + s]++;
+        if (beat_slot_next_block[s]) begin
+          reverse_next[source_queue[1].uid * 4 + s]++;
+          ahead_taken++;
+        end else begin
+          reverse_next[head_uid * 4 + s]++;
+        end
       end
     end
     if (reverse_left(head_uid, 0) + reverse_left(head_uid, 1) + reverse_left(head_uid, 2) + reverse_left(head_uid, 3) == 0) begin
@@ -1462,6 +1499,36 @@ module ctu_tb;
       end
       apb_write(REG_STATUS, 32'h200);
       expect_status("protocol error cleared", STATUS_PROTOCOL, 1'b0);
+    end
+
+    // Slots 0, 1 and 3 run one block ahead of a slow slot 2. Each block's first bitmap
+    // beat then arrives just after the block before last has closed, while that block's
+    // bitmaps may still be in the store.
+    load_schema(0, 2);
+    commit(1'b1, 0, 2);
+    reverse_blocks_of_schema(2, blocks);
+    ahead_slots = 4'b1011;
+    ahead_percent = '{100, 100, 25, 100};
+    ahead_taken = 0;
+    foreach (blocks[i]) enqueue(1'b1, blocks[i], ABUSE_RUN_AHEAD);
+    drain("reverse, slots 0, 1 and 3 one block ahead of slot 2");
+    $display("ctu_tb: %0d items taken one block ahead", ahead_taken);
+    expect_status("slots one block ahead", STATUS_PROTOCOL, 1'b1);
+    apb_write(REG_STATUS, 32'h200);
+
+    // random slot rates, slot 0 always ahead and at least one slot never
+    for (int round = 0; round < 4; round++) begin
+      ahead_slots = {3'($urandom), 1'b1};
+      if (ahead_slots == 4'hF) ahead_slots[1 + $urandom_range(2)] = 1'b0;
+      ahead_percent[0] = 50 + $urandom_range(50);
+      for (int s = 1; s < 4; s++) ahead_percent[s] = 15 + $urandom_range(85);
+      ahead_taken = 0;
+      foreach (blocks[i]) enqueue(1'b1, blocks[i], ABUSE_RUN_AHEAD);
+      drain($sformatf("reverse, slots %b ahead at %0d, %0d, %0d and %0d percent", ahead_slots, ahead_percent[0],
+                      ahead_percent[1], ahead_percent[2], ahead_percent[3]));
+      $display("ctu_tb: %0d items taken one block ahead", ahead_taken);
+      expect_status("random slots ahead", STATUS_PROTOCOL, ahead_taken > 0);
+      apb_write(REG_STATUS, 32'h200);
     end
   endtask
 

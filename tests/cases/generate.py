@@ -27,6 +27,7 @@ ABUSE_LAST_MISSING = 2
 ABUSE_MISALIGNED = 3
 ABUSE_SWAPPED = 4
 ABUSE_SWAPPED_SLOT_0 = 7
+ABUSE_RUN_AHEAD = 8
 FLAG_EXPECT_ERROR = 1 << 8
 FLAG_CAPTURE = 1 << 9
 
@@ -446,7 +447,22 @@ def case_errors():
     for n, abuse in enumerate(plan):
         flags = abuse | (FLAG_EXPECT_ERROR if abuse != ABUSE_NONE else 0)
         reverse_case(case, 100 + n, 1, reverse_schema, random_rows(rng), flags)
+    errors_run_ahead(case)
     case.write()
+
+
+def errors_run_ahead(case):
+    """Reverse blocks for slots that run one block ahead, with 17 bitmap beats a block."""
+    # Draw from a stream of its own, so that the blocks before keep their data.
+    rng = random.Random(405)
+
+    # Slot 0 carries 17 bitmap beats and 16 chunks, slots 1 to 3 carry 32 chunks each.
+    layout = {(0, 1): [4], (1, 0): [4], (1, 1): [4], (2, 0): [4], (2, 1): [4], (3, 0): [4], (3, 1): [4]}
+    schema = build_schema(layout, (1 << 34) - 1, rng)
+    assert bitmap_beat_count(schema) == 17
+    case.schema(2, schema, "columns 0 to 33 nullable, 4-byte fields, slots run ahead")
+    for n in range(6):
+        reverse_case(case, 110 + n, 2, schema, random_rows(rng), ABUSE_RUN_AHEAD | FLAG_EXPECT_ERROR)
 
 
 def case_commit():
