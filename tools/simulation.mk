@@ -116,3 +116,23 @@ toggle-probe:
 	  +test=workload +period_ns=0.714 > $(TOGGLE_WORK)/sim.log 2>&1
 	@grep -E '^FIGURE|^BENCH' $(TOGGLE_WORK)/sim.log
 	@awk '/^FIGURE read_register_toggle_rate/ { found = 1; if ($$3 < 0.9) exit 1 } END { if (!found) exit 1 }' $(TOGGLE_WORK)/sim.log
+
+# Core reset skew
+# One APB-domain register at a time takes the fall of rst_n one pclk edge late
+# during a core register access, and every later access must be served.
+# RESET_SKEW_RTL_DIR points the run at another copy of rtl/.
+RESET_SKEW_WORK := $(CURDIR)/build/reset_skew
+RESET_SKEW_RTL_DIR ?= rtl
+RESET_SKEW_RTL = $(patsubst rtl/%,$(RESET_SKEW_RTL_DIR)/%,$(SLICE_RTL) $(filter-out $(SLICE_RTL),$(TOP_RTL)) \
+	$(SCAN_MACRO_MODELS)) $(sort $(wildcard tb/cells/*.v))
+
+.PHONY: reset-skew
+reset-skew:
+	@mkdir -p $(RESET_SKEW_WORK)
+	@echo "reset skew: simulating the top's RTL in $(RESET_SKEW_WORK)"
+	@cd $(RESET_SKEW_WORK) && start=$$(date +%s) && \
+	  $(SIM_RUN) $(abspath $(RESET_SKEW_RTL)) $(CURDIR)/tests/reset_skew/reset_skew_tb.sv --top reset_skew_tb \
+	    > sim.log 2>&1 && status=0 || status=$$?; \
+	  cat sim.log; \
+	  echo "reset skew: simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  test $$status -eq 0 && grep -q '^RESET SKEW PASS' sim.log
