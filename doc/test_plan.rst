@@ -103,6 +103,9 @@ Project checks
    * - four-state simulation
      - A short simulation of the top from unknown state, in the simulator's four-state mode. After reset, no control output (``in_ready``, ``out_valid``, ``out_last``, ``out_slot_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be unknown.
      - passes on the top's RTL and on the routed netlists
+   * - reset skew simulation
+     - Cuts a ``STATUS`` read in ``ACCESS_REQUEST`` or ``ACCESS_WAIT`` with ``rst_n`` 40 ps before a ``pclk`` edge, while one APB register (``request``, ``state``, ``pready``, ``pslverr``, ``prdata`` of ``ctu_apb``, or the first stage of ``u_core_alive_sync``) keeps its old value at that edge, as skew would let it. After a minimum-length reset, two ``STATUS`` reads and a ``CONFIG`` write and read must each be served within 200 ``pclk`` cycles without ``apb_pslverr`` (``tests/reset_skew/``).
+     - built (``make reset-skew``). Fails on the RTL of commit 3ef1ff4 in 3 of 14 cases (``request`` held: the bus hangs; ``state`` held: a stale ``apb_pslverr``), passes on the RTL of commit 89407b5
    * - equivalence
      - Proves each level's placed netlist equal to its RTL, outside scan and test mode.
      - passes at both routed levels
@@ -128,4 +131,4 @@ Project checks
      - A probe of the workload on slice 1's read register and input register. Fails when the read register's rate falls under 0.9.
      - built. 1.000 and 0.750 changes per bit and cycle (run record Workload toggle rates, R13)
 
-CI runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the flow of both levels through detailed routing with the early sign-off checks, the routed slack against the pending list, the equivalence check of each level's routed netlist against its RTL, the scan shift simulation and the toggle probe. ``make signoff`` runs the whole sign-off of both levels and the project's own checks.
+CI runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the flow of both levels through detailed routing with the early sign-off checks, the routed slack against the pending list, the equivalence check of each level's routed netlist against its RTL, the scan shift simulation, the toggle probe and the reset skew simulation. ``make signoff`` runs the whole sign-off of both levels and the project's own checks.

@@ -33,10 +33,11 @@ def main():
     args = parser.parse_args()
     subprocess.run(["mkdir", "-p", args.log_dir], check=True)
 
-    # bench, mutant and lock checks run beside the flow, which runs in order
+    # bench, mutant, lock and reset skew checks run beside the flow, which runs in order
     beside = [
         ("function_slice", "make function-slice"),
         ("function_top", "make function-top"),
+        ("reset_skew", "make reset-skew"),
     ]
     in_order = [
         ("flow_slice", "make slice-place"),
