@@ -97,7 +97,9 @@ top-floorplan: top-synth
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_POWER_SOURCES) $(TOP_SLICE_LANDINGS) -- \
 	  "$(TOP_FLOW) do-floorplan && grep -h 'FLW-09[0-4]' $(TOP_BUILD)/logs/2_*.log"
 
-# Placement, placed timing, capture timing and the picture
+# Placement, placed timing and the picture
+# Scan capture timing is judged from the clock tree on, because hold is
+# repaired only once the tree is built.
 .PHONY: top-place
 top-place: top-floorplan
 	@$(STAGE) --name top-place --stamp $(TOP_STAMPS)/place \
@@ -107,16 +109,14 @@ top-place: top-floorplan
 	  "$(TOP_FLOW) do-place && grep -h 'FLW-096' $(TOP_BUILD)/logs/3_*.log"
 	@$(STAGE) --name top-place-report --stamp $(TOP_STAMPS)/place_report \
 	  --inputs $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/logs/3_5_place_dp.log $(TOP_SDC) flow/scupper_ctu/placed_timing.tcl \
-	    flow/scupper_ctu/capture_timing.tcl tools/top/failing_paths.tcl $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) \
-	  --outputs $(TOP_PLACED_DEF) $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/capture_timing.txt -- \
+	    tools/top/failing_paths.tcl $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) \
+	  --outputs $(TOP_PLACED_DEF) $(TOP_REPORTS)/placed_timing.txt -- \
 	  "$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/placed_timing.tcl RUN_LOG_NAME_STEM=3_report \
 	    PLACED_DEF=$(TOP_PLACED_DEF) PLACED_REPORT=$(TOP_REPORTS)/placed_timing.txt \
 	    FAILING_PATHS_TCL=$(CURDIR)/tools/top/failing_paths.tcl > /dev/null && \
-	   $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scupper_ctu/capture_timing.tcl RUN_LOG_NAME_STEM=3_capture \
-	    CAPTURE_DB=3_place.odb CAPTURE_CLOCKS=ideal CAPTURE_REPORT=$(TOP_REPORTS)/capture_timing.txt > /dev/null || { cat $(TOP_REPORTS)/capture_timing.txt; exit 1; }; \
 	   { echo; echo 'Setup repair after detailed placement, flow constraints, both corners:'; \
 	     grep -h -A2 '^setup repair:' $(TOP_BUILD)/logs/3_5_place_dp.log; } >> $(TOP_REPORTS)/placed_timing.txt && \
-	   cat $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/capture_timing.txt"
+	   cat $(TOP_REPORTS)/placed_timing.txt"
 	@$(STAGE) --name top-place-image --stamp $(TOP_STAMPS)/place_image \
 	  --inputs $(TOP_PLACED_DEF) flow/scupper_ctu/picture.tcl \
 	  --outputs $(TOP_IMAGE) -- \
