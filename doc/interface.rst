@@ -112,7 +112,7 @@ Ports of ``scupper_ctu``
    * - ``apb_pslverr``
      - out
      - ``pclk``
-     - the access failed and had no effect
+     - the access failed and had no effect, except for a schema write cut off by a core reset (see Resets)
    * - ``scan_clk``
      - in
      -
@@ -161,9 +161,9 @@ A column is nullable when its bit in the active nullable mask is set. The bitmap
 Output beats
 ~~~~~~~~~~~~
 
-A beat can carry up to four items, one in each slot with ``out_slot_valid[s]`` high. Items of one source leave in order: slice s's chunks in slot s, and bitmap beats in slot 0. Within a slice, the chunks of a block leave in order of completion, which is not column order, so use the tag to place them. A bitmap beat takes slot 0 ahead of slice 0's next chunk.
+A beat can carry up to four items, one in each slot with ``out_slot_valid[s]`` high, and every beat carries at least one item or ``out_last``. Items of one source leave in order: slice s's chunks in slot s, and bitmap beats in slot 0. Within a slice, the chunks of a block leave pass by pass, and within a pass in the order of the reads that complete them. Chunks that one read completes may leave in either order. This is not column order, so use the tag to place them. A bitmap beat takes slot 0 ahead of slice 0's next chunk.
 
-``out_last`` ends a block's output. Exactly one beat carries it for each block, in block order. It comes on the beat after the one that carries the block's last chunk or bitmap beat, and that beat may have no slot valid. A block with no fields and no nullable column still gets its ``out_last``. No item of block k+2 leaves before the ``out_last`` of block k, so the parity in the tag always tells the block apart.
+``out_last`` ends a block's output. Exactly one beat carries it for each block, in block order. It comes on the beat after the one that carries the block's last chunk or bitmap beat, and that beat may have no slot valid. A block with no fields and no nullable column still gets its ``out_last``. No item of block k+2 leaves on or before the beat that carries the ``out_last`` of block k, so the parity in the tag always tells the block apart.
 
 Tags
 ~~~~
@@ -186,7 +186,7 @@ In a bitmap beat, ``column`` is the column of the lower bitmap and ``upper_valid
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A slice reads each word that has fields once for every L of its entries: 32 cycles for each such pass. While no word holds more than L fields, the block takes one row per cycle, with ``out_ready`` high. Each further pass over a word adds 32 cycles per block, which shows as ``in_ready`` low. A block's first column chunk leaves at most 24 cycles after its row 127 is taken, while ``out_ready`` stays high.
+A slice reads each word that has fields once for every L of its entries: 32 cycles for each such pass. While no word holds more than L fields, the block takes one row per cycle, with ``out_ready`` high. Each further pass over a word adds 32 cycles per block, which shows as ``in_ready`` low. A block's first column chunk leaves at most 24 cycles after its row 127 is taken, while ``out_ready`` stays high from that row on, whatever it was before.
 
 Reverse mode
 ------------
@@ -199,21 +199,21 @@ A reverse block is a forward block's output brought back in a fixed order. Each 
 1. Slot 0 carries the block's bitmap beats first, in ascending column order as in forward mode (ceil(n/2) beats for n nullable columns).
 2. Then each slot s carries slice s's chunks, ordered by pass first and then by the first row that each chunk covers, ties in field-table order. The passes of a slice go in word order, and within a word each pass serves the next L valid entries in slot order. Chunk i of a column of width w covers first row floor(32i/w).
 
-Slots are independent of one another within a block, but the input is block-aligned: no slot carries an item of block k+1 until every slot has carried all of block k. ``in_last`` must be high on the beat that completes the block (the beat after which every slot has all its items) and low on every other beat. A beat with ``in_valid`` high and no slot valid is taken and ignored, except for its ``in_last``. A block with no items at all (no fields and no nullable column) therefore closes on a beat with ``in_last`` high.
+Slots are independent of one another within a block, but the input is block-aligned: no slot carries an item of block k+1 until every slot has carried all of block k. ``in_last`` must be high on the beat that completes the block (the beat after which every slot has all its items) and low on every other beat. A beat with ``in_valid`` high and no slot valid is taken and ignored, except for its ``in_last``. A block with no items at all (no fields and no nullable column) therefore closes on a beat with ``in_last`` high. In a block that has items, the ``in_last`` of such a beat only sets ``STATUS.protocol_error``.
 
-A beat that breaks these rules sets ``STATUS.protocol_error``. Its data is still taken in arrival order, because each slot counts its own items. The n-th item of a slot in a block is used as the n-th expected item, whatever its tag. A slot that has carried all its items of block k may run one block ahead. Its next items are used as items of block k+1 and set the flag, until every slot has finished block k. An item two blocks ahead is dropped and sets the flag, and so is a slot item for a slice that has no fields. Check the flag after each block that matters.
+A beat that breaks these rules sets ``STATUS.protocol_error``. Its data is still taken in arrival order, because each slot counts its own items. The n-th item of a slot in a block is used as the n-th expected item, whatever its tag. A slot that has carried all its items of block k may run one block ahead. Its next items are used as items of block k+1 and set the flag, until every slot has finished block k. An item two blocks ahead is dropped and sets the flag, and so is an item in a slot that has no items in the block. A slice checks a chunk's tag when it hands the chunk to a lane, which can be long after the beat while ``out_ready`` is low. The flag is therefore complete for a block once the block's first row has left. Check it then for each block that matters.
 
 Rows out
 ~~~~~~~~
 
 Each output beat is one row, with ``out_slot_valid`` all ones, ``out_last`` high on row 127, and ``out_tag`` of every slot as in the tag table. Row bytes that no field of the active schema covers are zero. In the header, the bit of a nullable column is its bitmap bit, and every other bit is zero.
 
-No rate is specified for reverse output. The design gives about 95% of one row per cycle while ``out_ready`` is high, as the specification explains under Throughput and latency.
+No rate is specified for reverse output. While ``out_ready`` is high, the rows of blocks whose items are all in leave at about 95% of one row per cycle. The sustained rate is lower, because it is set by how fast the input takes the items, as the specification explains under Throughput and latency.
 
 Registers
 ---------
 
-Registers are 32 bits wide. An access to an address outside this table ends with ``apb_pslverr`` and has no effect.
+Registers are 32 bits wide. Bits that the table does not name read 0, and writes to them are ignored. An access to an address outside this table ends with ``apb_pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ Registers are 32 bits wide. An access to an address outside this table ends with
    * - 0x00C
      - ``STATUS``
      - R, W1C
-     - bit 0: configured; bit 1: commit busy; bit 2: active mode; bit 3: active bank; bit 4: idle, 1 while no taken row or beat still has output to leave, and 1 after a core reset; bit 8: framing error; bit 9: protocol error. Writing 1 to bit 8 or 9 clears it
+     - bit 0: configured, set when a commit completes and cleared only by a core reset; bit 1: commit busy; bit 2: active mode; bit 3: active bank; bit 4: idle, 1 after a core reset and while no taken row or beat still has output to leave, but 0 for one ``clk`` cycle after every edge that takes a row or beat, even one that leaves nothing; bit 8: framing error; bit 9: protocol error. Writing 1 to bit 8 or 9 clears it
    * - 0x800 to 0xFFF
      - ``SCHEMA``
      - RW
@@ -272,14 +272,14 @@ A 64-bit entry is written in two halves. A write to the lower half (0x800 + 8e) 
 Commit
 ~~~~~~
 
-A commit makes ``CONFIG`` and the named bank active. Write ``COMMIT``. The access ends once the core has taken the request, and ``STATUS.commit_busy`` is then set. The core then:
+A commit makes ``CONFIG`` and the named bank active. It takes ``CONFIG`` as it stands when ``COMMIT`` is written. Write ``COMMIT``. The access ends once the core has taken the request, and ``STATUS.commit_busy`` is then set. The core then:
 
 1. stops taking rows or beats at the next block boundary (``in_ready`` low),
 2. lets every earlier block's chunks, bitmaps or rows leave,
 3. copies the bank's entries into the slices' field tables and the nullable mask into the null path, and sets the mode,
 4. clears ``commit_busy``, sets ``configured`` and raises ``in_ready`` again.
 
-The next row or beat taken is row 0 of block 0 under the new schema and mode. Step 2 waits for ``out_ready``. A commit written while one is busy is ignored. After a core reset, ``in_ready`` stays low until the first commit has completed.
+The next row or beat taken is row 0 of block 0 under the new schema and mode. Step 2 waits for ``out_ready``. A ``COMMIT`` written while a commit is busy is ignored and ends without ``apb_pslverr``. After a core reset, ``in_ready`` stays low until the first commit has completed.
 
 Where requests meet
 -------------------
@@ -303,7 +303,7 @@ Where requests meet
    * - bitmap store
      - Row 0 (forward) or the first beat (reverse) of a block waits while the bitmaps of the earlier block of the same parity are still in the store.
    * - blocks waiting for ``out_last``
-     - Row 0 (forward) or the first beat (reverse) of a block waits while six earlier blocks have not had their ``out_last``. Steady traffic never meets this hold.
+     - Row 0 (forward) or the first beat (reverse) of a block is taken only while at most eight (forward) or nine (reverse) earlier blocks have not had their ``out_last``. Steady traffic never meets this hold.
    * - ``STATUS`` error bits
      - When a new error arrives in the same cycle as a write of 1 to its bit, the error wins and the bit stays set.
    * - commit or mode change during traffic
@@ -331,6 +331,8 @@ Resets
      - the core's active configuration and traffic; a request that the core has not yet served is dropped
 
 The APB side sees the core's reset through a synchronizer, so an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` whose setup phase ends at or before the second rising ``pclk`` edge after ``rst_n`` rises still ends with ``apb_pslverr``. One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
+
+A core reset has a race of its own. An upper-half ``SCHEMA`` write that the core has already stored still ends with ``apb_pslverr`` when ``rst_n`` falls before the acknowledge reaches the APB side. If a core reset cut off a write, read the schema entry back before you rely on it.
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. These figures include margin over what the design needs, which the specification derives.
 

@@ -101,13 +101,13 @@ A block's read starts once its last row is written and the previous block's read
 
 The prediction can be wrong when ``out_ready`` stalls a read after the release. The row-progress interlock then guards the banks: a row of block k+2 is written to a set only after block k's last pass over that set has read the row, or at once where block k has no pass over it (a slice whose words carry no fields releases its set as its last row is written). No bank is read and written at one address in one cycle. The bitmap store has a similar guard, an occupancy flag for each block parity, which holds row 0 (forward) or the first beat (reverse) while the earlier block of that parity still has bitmaps in the store. The flag is set when the block's first row (forward) or first bitmap beat (reverse) is taken, ahead of the block's first store write, so that a short reverse block two blocks later already sees it at its first beat. It is cleared when the block's last bitmap has been read out (forward) or taken by the transposer (reverse). Steady traffic never meets this hold, because a block's bitmaps leave within about 70 cycles of its end.
 
-The input also stops at a block boundary while six blocks wait for their ``out_last``, which bounds the output merge's count of open blocks. This hold, too, never engages in steady traffic.
+The output merge counts a block as open from the cycle after it closes at the input until its ``out_last`` beat is pushed into the output skid, and the input stops at a block boundary while six blocks are open. The two beats that the output register and the skid hold, and reverse blocks that closed in the last three cycles, are not in the count, so a block can still start while up to eight (forward) or nine (reverse) earlier blocks lack their ``out_last``. This hold, too, never engages in steady traffic.
 
 The output stream carries four 256-bit slots a beat. Slices 1 to 3 can fill their slot completely (four words of 32 chunks each). Slice 0 skips its header word and sends at most 96 chunks, and bitmap beats take slot 0 ahead of it, so its read is stretched to at most 128 cycles (96 chunks and 32 bitmap beats). The nullable mask may name columns that have no field, so all 64 columns can be nullable, and slot 0 is then exactly full. At most 15 words carry fields (120 bytes of each row), and one pass per word allows 15L fields, 45 at L = 3.
 
-Reverse output runs at about 95% of one row per cycle. The header loader leaves about three bubbles every 64 rows, and bitmap beats are written into the store at one every two cycles. The interface sets no reverse rate.
+While ``out_ready`` is high, the rows of reverse blocks whose items are all in leave at about 95% of one row per cycle, because the header loader leaves about three bubbles each time it moves on to the next 64 rows. The sustained rate is set by the input. All slots share ``in_ready``, so the slowest slot sets the pace of every slot. The store takes bitmap beats at one every two cycles, and a lane takes at most two chunks every three cycles, because each half of its window stays closed for a cycle after its chunk has been scattered. With all 64 columns nullable, one 8-byte field in every word that can hold one, every slot full and the input at full rate, a block takes 208 cycles at the input (32 beats at one every two cycles and 96 at two every three). Twelve such blocks leave at 0.635 rows per cycle from the first row to the last, a figure that tends to 128/208 = 0.615 over more blocks, and the rows of each block, which meet those bubbles only once, leave at 0.977 (RTL of commit 3ef1ff4). The interface sets no reverse rate.
 
-A block's first column chunk must leave at most 24 cycles after its row 127 is taken, while ``out_ready`` is high. The forward path is budgeted below.
+A block's first column chunk must leave at most 24 cycles after its row 127 is taken, while ``out_ready`` stays high from that row on. The forward path is budgeted below.
 
 .. list-table::
    :header-rows: 1
