@@ -263,7 +263,7 @@ Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``pr
 
 ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, without a clock edge. A consumer on the column stream must accept ``out_valid`` falling without a transfer at that moment. The constraints give these arcs one clock period less the output budget, 429 ps from ``rst_n`` and 5 ns from ``presetn``.
 
-A reset of one domain alone is allowed. A core reset loses the blocks in flight, clears the active configuration and makes APB accesses to ``COMMIT``, ``STATUS`` and ``SCHEMA`` end with ``apb_pslverr``, while the schema store keeps its contents. Such accesses keep failing for about two ``pclk`` cycles after ``rst_n`` rises, so wait that long before your first access. An APB reset clears ``CONFIG`` and leaves the core's traffic running. A schema write or commit that the reset cuts off can still take effect, so read the entry or ``STATUS`` back afterwards.
+A reset of one domain alone is allowed. A core reset loses the blocks in flight, clears the active configuration and makes APB accesses to ``COMMIT``, ``STATUS`` and ``SCHEMA`` end with ``apb_pslverr``, while the schema store keeps its contents. The APB side takes the reset through a synchronizer, two to three ``pclk`` cycles after ``rst_n`` falls, and such accesses keep failing for two to three ``pclk`` cycles after ``rst_n`` rises, so wait three before your first access. An access whose ``apb_pready`` rises before the APB side has taken the reset completes as served, and a write that the core stored before then can still end with ``apb_pslverr``, so read the entry back. An APB reset clears ``CONFIG`` and leaves the core's traffic running. A schema write or commit that the reset cuts off can still take effect, so read the entry or ``STATUS`` back afterwards.
 
 Bring-up
 --------

@@ -314,7 +314,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-flip-flop synchronizer in their own domain. ``in_ready`` and ``out_valid`` go low as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, so no port accepts or offers a transfer while the logic behind it is in reset.
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a two-flip-flop synchronizer in their own domain. The APB side takes ``rst_n`` through a two-flip-flop synchronizer on ``pclk`` as well. ``in_ready`` and ``out_valid`` go low as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, so no port accepts or offers a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -325,14 +325,14 @@ Resets
      - leaves
    * - ``rst_n`` alone
      - the datapath, the slices, the null path, the errors, the active configuration (``configured`` is 0); blocks in flight are lost
-     - the schema store contents; the APB registers; an APB access to a core register ends with ``apb_pslverr``
+     - the schema store contents; the APB registers; an APB access to a core register ends as described below
    * - ``presetn`` alone
      - ``CONFIG``, the holding register, the APB side of the handshake; an access in progress is abandoned
      - the core's active configuration and traffic; a request that the core has not yet served is dropped
 
-The APB side sees the core's reset through a synchronizer, so an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` whose setup phase ends at or before the second rising ``pclk`` edge after ``rst_n`` rises still ends with ``apb_pslverr``. One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
+The APB side sees a fall or a rise of ``rst_n`` at the third rising ``pclk`` edge after it, or at the fourth where ``rst_n`` changes within a setup time of an edge. An access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` whose ``apb_pready`` rises before the APB side sees the fall completes as served. Such an access still waiting at that edge ends there with ``apb_pslverr``, and so does one whose setup phase ends from that edge up to and including the second rising ``pclk`` edge after ``rst_n`` rises (the third where ``rst_n`` rises within a setup time of an edge). One race remains with ``presetn``. A request that the core serves in the 3 ``clk`` cycles before it sees ``req`` fall still takes effect, although the APB access was abandoned. If an APB reset cut off a write, read the schema entry back, or read ``STATUS.commit_busy`` after a cut-off commit, before you rely on it.
 
-A core reset has a race of its own. An upper-half ``SCHEMA`` write that the core has already stored still ends with ``apb_pslverr`` when ``rst_n`` falls before the acknowledge reaches the APB side. If a core reset cut off a write, read the schema entry back before you rely on it.
+A core reset has a race of its own. An upper-half ``SCHEMA`` write that the core has already stored still ends with ``apb_pslverr`` when the APB side sees the fall of ``rst_n`` before the acknowledge. If a core reset cut off a write, read the schema entry back before you rely on it.
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``pclk`` cycles, and ``presetn`` low for at least 3 ``pclk`` cycles and 8 ``clk`` cycles, with both clocks running. These figures include margin over what the design needs, which the specification derives.
 

@@ -234,7 +234,7 @@ Resets
 
 A registered ready would still accept a transfer at the first edge of a reset. To avoid that, ``in_ready`` and ``out_valid`` are gated with the raw ``rst_n``, and ``apb_pready`` with the raw ``presetn``, and the constraints bound the delay of those arcs. No port accepts or offers a transfer while the logic behind it is in reset.
 
-The core's reset is seen in the APB domain through a synchronizer that the raw ``rst_n`` clears at once. The crossings between the domains use a four-phase request/acknowledge handshake. Each side leaves reset waiting for the other side's signal to be low before it starts or accepts a request, and the core drops a request whose ``req`` falls before it is served.
+The APB domain takes the raw ``rst_n`` as data through a two-flop synchronizer (``u_core_alive_sync``) that no reset clears, so every APB register sees a core reset at one ``pclk`` edge. The crossings between the domains use a four-phase request/acknowledge handshake. Each side leaves reset waiting for the other side's signal to be low before it starts or accepts a request, and the core drops a request whose ``req`` falls before it is served.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ The core's reset is seen in the APB domain through a synchronizer that the raw `
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Clears the datapath, the slices, the null path, the error flags and the active configuration, so ``configured`` reads 0 and blocks in flight are lost. ``in_ready`` and ``out_valid`` fall at once, and ``in_ready`` stays low after the release until a commit completes. The schema store and the APB registers keep their contents. The APB side sees the core in reset at once, ends an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` with ``apb_pslverr`` and lowers its request. Its view of the core leaves reset two ``pclk`` edges after ``rst_n`` rises, so an access that starts in that time also ends with ``apb_pslverr``.
+     - Clears the datapath, the slices, the null path, the error flags and the active configuration, so ``configured`` reads 0 and blocks in flight are lost. ``in_ready`` and ``out_valid`` fall at once, and ``in_ready`` stays low after the release until a commit completes. The schema store and the APB registers keep their contents. The APB side sees the core in reset at the third rising ``pclk`` edge after ``rst_n`` falls, or the fourth after a metastable first sample. There it ends an access to ``COMMIT``, ``STATUS`` or ``SCHEMA`` whose ``apb_pready`` has not yet risen with ``apb_pslverr`` and lowers its request. Its view of the core leaves reset at the same count of edges after ``rst_n`` rises, so an access whose setup phase ends before then also ends with ``apb_pslverr``. The core reset keeps the response register, because the APB side may still be taking a response on a late synchronized acknowledge.
    * - ``presetn`` alone
      - Clears ``CONFIG``, the schema holding register and the APB side of the handshake, and abandons an access in progress. ``apb_pready`` falls at once. The core keeps its active configuration and its traffic, and drops a request that it has not yet served. A request that the core serves before it sees ``req`` fall still takes effect.
 
@@ -265,7 +265,7 @@ The interface asks you to hold ``rst_n`` low for at least 8 ``clk`` cycles and 3
    * - total
      - 3 ``clk``
 
-The specified 8 ``clk`` cycles leave 5 in hand. The APB side needs no ``pclk`` edge within the core reset, because ``rst_n`` clears its view of the core at once and that view stays in reset for two ``pclk`` edges after ``rst_n`` rises.
+The specified 8 ``clk`` cycles leave 5 in hand. The APB side must also sample ``rst_n`` low at least once. Its synchronizer's first stage does so for certain when ``rst_n`` stays low across one whole ``pclk`` period plus the flop's setup and hold time, so the design needs a little over 1 ``pclk`` cycle, and the specified 3 leave nearly 2 in hand. A shorter pulse can pass the APB side unseen, and an access that waits for the core's acknowledge then waits for good, because after its reset the core serves no request until it has seen ``req`` low.
 
 The APB reset's chain is a single edge. The APB registers clear and ``req`` falls at the first ``pclk`` edge after ``presetn`` is asserted, so the design needs 1 ``pclk`` cycle. The specified 3 ``pclk`` cycles leave 2 in hand, and the 8 ``clk`` cycles are margin. The low ``req`` reaches the core through its two-flop synchronizer, with one edge for a metastable sample, 3 ``clk`` cycles after it falls. A request that the core serves within those cycles still takes effect although the APB access was abandoned. This race remains, and the interface states it. The APB side leaves reset waiting for ``ack`` to be low, so the late ``ack`` cannot end a new access.
 
