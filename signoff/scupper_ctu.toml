@@ -3,6 +3,10 @@
 include = ["signoff/scupper_ctu.limits.toml", "signoff/scupper_ctu.power.toml"]
 design = "design.json"
 
+# The constraint audit of func at SS steps through each of the 2,302 port bits
+# twice, at about one a second, which overruns three times the base time-out.
+patience = 5
+
 [files]
 synth = "build/scupper_ctu/synth/scupper_ctu.v"
 def = "build/scupper_ctu/results/6_final.def"
