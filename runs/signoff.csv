@@ -21,16 +21,12 @@ scupper_ctu,bench_first_chunk_latency,12
 scupper_ctu,bench_rows_per_cycle,1
 scupper_ctu,bench_workload_end_ns,13420
 scupper_ctu,bench_workload_start_ns,8923
-scupper_ctu,cell_area_um2,13398.8
+scupper_ctu,cell_area_um2,13311.2
 scupper_ctu,core_area_um2,36643.6
 scupper_ctu,die_area_um2,125561
-scupper_ctu,excepted_endpoints,292
-scupper_ctu,exceptions,22
-scupper_ctu,hold_slack_ns,0.009651
-scupper_ctu,max_delays_ns,10.714
+scupper_ctu,hold_slack_ns,0.006981
 scupper_ctu,period_ns,0.714
-scupper_ctu,power_mw,438.24
-scupper_ctu,setup_slack_ns,0.000459
-scupper_ctu,synth_cells,50558
-scupper_ctu,timed_endpoints,82570
-scupper_ctu,wire_length_um,1.16736e+06
+scupper_ctu,power_mw,437.291
+scupper_ctu,setup_slack_ns,0.001934
+scupper_ctu,synth_cells,50484
+scupper_ctu,wire_length_um,1.14203e+06
