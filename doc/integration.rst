@@ -3,7 +3,7 @@ SCUPPER-CTU integration notes
 
 SCUPPER-CTU is delivered as one hard block, ``scupper_ctu``, for chip integration. It contains its four slices (``u_slice0`` to ``u_slice3``, module ``ctu_slice``), which are hardened once and placed as macros inside the top, and 35 memory macros. You place and time only the top, and the slice views are delivered for flat timing of the hierarchy. Eight copies sit on the chip, two per HBM3 stack. The block's behaviour at its ports and registers is given in the SCUPPER-CTU interface, and its internals in the SCUPPER-CTU specification.
 
-The block is not signed off. The slice's whole sign-off run ends SIGNOFF PASS, and the top's ends SIGNOFF OPEN with its static IR drop at the slices open, as a fault of the sign-off command for which the project's own check stands in. The open items, with their figures and the runs that gave them, are listed at the end of this page.
+The block is not signed off. In the whole sign-off runs of commit 444da02 the slice ends SIGNOFF PASS and the top ends SIGNOFF FAIL. The top's static IR drop at the slices is open there, as a fault of the sign-off command for which the project's own check stands in. Its clock, constraint and exception checks (``clocks``, ``sdc``, ``constrained`` and ``exceptions``) end in an error, not on a finding, because the constraint audit of func at SS ran past its 60-minute time-out. The open items, with their figures and the runs that gave them, are listed at the end of this page.
 
 Outline and layers
 ------------------
@@ -139,9 +139,9 @@ The block's IR figures assume bumps on one 50 um grid centred on the outline, 10
      - VDD
      - VSS
 
-The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's sign-off run of release 1.1 (commit 3a6b91e) carries 438 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.7 mV on VDD and 9.9 mV on VSS, within the top's share. The run reads 15.7 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.52 mV on VDD and 8.43 mV on VSS (``make ir-feed``). The slice's run reads 0.535% on VDD at 89.05 mW.
+The static IR budget is 3% per rail at 1.25 times the power-virus power, counted from the bumps. Drop in the package and above the bumps is outside it. Of the 2.4% (16.8 mV) that this leaves at the workload's own power, the top takes 1.6% and each slice 0.8%. The top's whole sign-off run of commit 444da02 carries 437 mW over the workload's streaming window, the top's own logic and all four slices together. Its band's own cells read 10.6 mV on VDD and 9.8 mV on VSS, within the top's share. The run reads 15.7 mV at the slices, because its grid analysis takes each slice's whole current in down one column at the slice's centre. Drawn at the slices' 352 landings a rail, as the slice's own run draws it, the landings read 8.51 mV on VDD and 8.43 mV on VSS (``make ir-feed``). The slice's whole run of the same commit reads 0.535% on VDD at 89.05 mW.
 
-The two levels' drops add at the slices' cells. The table takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
+The two levels' drops add at the slices' cells. The table, from ``make ir-feed`` on those two runs, takes the top's worst landing and the slice's worst cell, which need not lie over one another, so each sum bounds the drop from above. With sign-off's figure at the slices' centres in place of the landings, the sum exceeds the 2.4% of the two shares. That figure stays open as a fault of the command (see Open and listed items).
 
 .. list-table::
    :header-rows: 1
@@ -154,17 +154,17 @@ The two levels' drops add at the slices' cells. The table takes the top's worst 
      - sign-off at the slices' centres
      - sum
    * - VDD
-     - 3.99 mV
-     - 8.77 mV
-     - 12.76 mV (1.82%)
-     - 15.98 mV
-     - 19.97 mV (2.85%)
+     - 3.74 mV
+     - 8.51 mV
+     - 12.26 mV (1.75%)
+     - 15.68 mV
+     - 19.42 mV (2.77%)
    * - VSS
-     - 4.89 mV
-     - 8.57 mV
-     - 13.46 mV (1.92%)
-     - 15.72 mV
-     - 20.61 mV (2.94%)
+     - 3.31 mV
+     - 8.43 mV
+     - 11.74 mV (1.68%)
+     - 15.42 mV
+     - 18.73 mV (2.68%)
 
 These power and drop figures rest on the typical-only memory views and are estimates.
 
@@ -205,7 +205,7 @@ Uncertainty is 20 ps for setup and 8 ps for hold on every clock, with 5% OCV on 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[51].row_bits[62]`` for ``clk``, ``u_apb.request_data[53]`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[30].row_bits[43]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
+The stream and APB budgets count from the clock's arrival at one reference register of the block, the register nearest the mean arrival of its clock over SS, TT and FF. The SDC names it with ``-reference_pin``: ``u_null_path.u_transposer.g_row[46].row_bits[44]`` for ``clk``, ``u_apb.holding[0]`` for ``apb_clk`` and ``u_null_path.u_transposer.g_row[12].row_bits[5]`` for ``scan_clk`` in shift. Setup budgets count from its late arrival and hold budgets from its early arrival.
 
 .. list-table::
    :header-rows: 1
@@ -217,42 +217,42 @@ The stream and APB budgets count from the clock's arrival at one reference regis
      - reference register, early to late (ps)
    * - ``clk``
      - SS
-     - 549.9 to 673.7
-     - 608.5 to 703.1
+     - 565.3 to 665.2
+     - 618.1 to 713.5
    * - ``clk``
      - TT
-     - 432.4 to 532.7
-     - 478.6 to 551.5
+     - 445.1 to 521.7
+     - 479.9 to 552.1
    * - ``clk``
      - FF
-     - 364.0 to 455.6
-     - 405.2 to 465.8
+     - 375.1 to 443.4
+     - 402.0 to 461.0
    * - ``pclk``
      - SS
-     - 194.9 to 213.8
-     - 195.1 to 229.2
+     - 114.1 to 122.2
+     - 118.6 to 140.7
    * - ``pclk``
      - TT
-     - 151.2 to 166.9
-     - 151.4 to 176.8
+     - 85.3 to 91.4
+     - 88.4 to 104.1
    * - ``pclk``
      - FF
-     - 126.0 to 140.3
-     - 126.9 to 147.3
+     - 69.0 to 74.1
+     - 71.6 to 83.7
    * - ``scan_clk``
      - SS
      - no view in shift
-     - 552.1 to 640.6
+     - 549.0 to 640.9
    * - ``scan_clk``
      - TT
      - no view in shift
-     - 428.4 to 495.4
+     - 421.0 to 489.9
    * - ``scan_clk``
      - FF
      - no view in shift
-     - 359.3 to 413.8
+     - 349.3 to 404.9
 
-The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit 3a6b91e. Sign-off's own mean arrival over all the top's registers, in the whole run of the same checkout, is 667.1, 526.5 and 446.8 ps for ``clk`` at SS, TT and FF, 211.3, 163.3 and 136.2 ps for ``pclk``, and 603.4, 468.9 and 393.1 ps for ``scan_clk``.
+The Liberty figures are the views' clock tree delays for an ideal edge at the pin. The reference figures are the arrivals with the port's ``BUFx2_ASAP7_75t_L`` driver, read from the hand-off netlist and parasitics. Both come from the hand-off build of commit 84ef312, whose layouts are those of commit 444da02. Sign-off's own mean arrival over all the top's registers, in the top's whole run of commit 444da02, is 679.5, 528.8 and 443.5 ps for ``clk`` at SS, TT and FF, 126.7, 94.2 and 76.1 ps for ``pclk``, and 605.0, 465.3 and 386.9 ps for ``scan_clk``.
 
 Your clock tree must reach the block's ``clk`` pin early by about this insertion delay, so that the fabric's stream registers are clocked with the block's reference register. The Liberty view's arcs already hold the insertion, so a chip timing run with the view shows the remaining port slack directly. Any imbalance comes out of the stream budgets.
 
@@ -309,7 +309,7 @@ Timing at the ports
 
 The delays are the time used outside the block, counted from the reference register's arrival above. Minimum delays are 0 ps, so the block meets hold with inputs that change at the clock edge, and its outputs never change before the edge. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver, and every output with a 5 fF load. If your driver or load is heavier, time the block with your own figures from its Liberty view.
 
-``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit 3a6b91e meets that bound with 333.7 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
+``rst_n`` and ``presetn`` are asynchronous. In the Liberty view they carry setup and hold arcs to ``clk`` and ``pclk``, taken from the reset synchronizers' clear pins, because the model cannot hold the constraints' bound to those pins. Declare those arcs false in your chip constraints. The block's own constraints bound each reset from its pin to its synchronizers within one period of their clock. The top's whole sign-off run of commit 444da02 meets that bound with 352.9 ps to spare at SS, from ``rst_n`` to the core's synchronizer. The view also gives ``scan_in`` a setup arc to ``clk`` in func, which the chains ignore while ``scan_en`` is 0.
 
 Modes and test
 --------------
@@ -335,7 +335,7 @@ Modes and test
      - 0
      - ``clk`` and ``pclk`` low, one ``scan_clk`` pulse
 
-The constraints cover func and shift. Capture is timed by a project script, which on the final layout (release 1.1, commit 3a6b91e) meets hold by 108.7 ps from the APB domain to the core and by 71.9 ps from the core to the APB domain at FF.
+The constraints cover func and shift. Capture is timed by a project script, which on the final layout of commit 444da02 meets hold by 71.1 ps from the APB domain to the core and by 71.7 ps from the core to the APB domain at FF.
 
 In test mode a clock mux at the root of each domain passes ``scan_clk``, and the reset synchronizers pass ``rst_n`` and ``presetn`` straight through. The muxes are plain AND-OR gates, so change ``test_mode`` only while ``clk``, ``pclk`` and ``scan_clk`` are all low. Reset the block after returning to func, since the registers then hold scan data. The scan shift simulation shifts every chain with ``clk``, ``pclk``, ``rst_n`` and ``presetn`` held low.
 
@@ -355,8 +355,8 @@ The block has 24 scan chains, which cover every flip-flop except those of the re
      - slice s holds chains 4s to 4s+3
    * - 16 to 23
      - ``scan_in[16]`` to ``[23]``, ``scan_out[16]`` to ``[23]``
-     - 2,412 or 2,413 (chains 16 and 20 hold 2,412)
-     - the top's own 19,302 flip-flops
+     - 2,413 each
+     - the top's own 19,304 flip-flops
 
 At the 100 MHz shift clock a full load of 2,453 bits takes 24.5 us.
 
@@ -377,9 +377,9 @@ Both levels carry spare cells for a functional fix in metal only. They stand in 
      - a 22 um grid over the core. Every register lies within 16.3 um of a cluster.
    * - top
      - 81
-     - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 21.5 um of a cluster.
+     - a 30 um grid over the core, and a second grid offset by 15 um over the band. The slices and the channels between them hold none. Every register lies within 20.9 um of a cluster.
 
-The table gives release 1.1 as cut again at commit 3a6b91e, which these notes describe. The release's first cut, commit a59702e, had 53 clusters in the slice, on a 24 um grid and a second grid offset by 12 um east of the banks, with every register within 20.4 um of one (run record Spare cells). Its names and connections follow the same rules.
+The table gives the layouts of commit 444da02, which these notes describe. Release 1.1, as cut again at commit 3a6b91e, has the same cluster counts on the same grids, with every register of the top within 21.5 um of a cluster. The release's first cut, commit a59702e, had 53 clusters in the slice, on a 24 um grid and a second grid offset by 12 um east of the banks, with every register within 20.4 um of one (run record Spare cells). Its names and connections follow the same rules.
 
 A spare is named ``spare_cNN_ROLE``, and its cluster's tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``. Inputs of the NAND2, AOI22, AO22 and inverter roles sit on ``spare_cNN_hi``, all other inputs on ``spare_cNN_lo``, so each flop's clock, data, scan input and scan enable are low. Outputs are open. The cells and the tie nets are marked do-not-touch and placed fixed. The flops are on no clock tree and no scan chain.
 
@@ -439,14 +439,14 @@ Hand-off views
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each Liberty view carries the 5% OCV and the memories' 10% derate inside its arcs. The views model func only, so time shift with the netlist, the SPEF and the shift SDC.
 
-The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (215.2 pF on the top against 237.1 pF here, and 128.9 pF on the slice against 138.7 pF, on the layouts of commit 3a6b91e).
+The layout tool's extraction gives one SPEF for all corners, so each corner's SPEF is extracted afresh in its own session with the kit's rules file. That file holds one model, so the three SPEFs carry the same values and differ only in node numbering. Sign-off extracts with its own tool and reads less wire capacitance on the same layout (212.7 pF on the top against 233.1 pF here, and 128.9 pF on the slice against 138.7 pF, on the layouts of commit 444da02).
 
 To time the hierarchy flat, link the top's netlist with the slice's netlist and read each copy's parasitics from the slice's SPEF with ``read_spef -path u_sliceN``. To time the block as a cell, use the top's Liberty and LEF views.
 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of release 1.1 (commit 3a6b91e), in its checkout after its ``make signoff``. Every layout stage was up to date against that checkout, each manifest names that commit with a clean tree, and each manifest's sign-off line names the level's whole run on the same GDS.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit 84ef312, whose layouts are those of commit 444da02, made in the checkout after the ``make signoff`` of commit 444da02. Every layout stage was up to date against that checkout, each manifest names commit 84ef312 with a clean tree, and each manifest's sign-off line names the level's whole run on the same GDS.
 
 .. list-table::
    :header-rows: 1
@@ -455,21 +455,21 @@ Read-back
    * - read
      - result
    * - each GDS in KLayout
-     - ``ctu_slice`` is the only top cell, with 200 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 247 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
+     - ``ctu_slice`` is the only top cell, with 200 cells and an extent of 110.700 x 174.690 um equal to its LEF, and 8 bank placements. ``scupper_ctu`` is the only top cell, with 237 cells, 501.120 x 250.560 um, 4 slice placements, 2 banks and the schema store. Only the memory cells hold no shapes.
    * - top netlist, slice LEF and Liberty, top SPEF, func SDC, all corners
-     - linked with 82,287 instances. Setup +0.8 ps at SS and hold +9.9 ps at FF over all paths, and +3.6 ps and +10.9 ps over the port paths.
+     - linked with 81,727 instances. Setup +4.5 ps at SS and hold +10.6 ps at FF over all paths, and +4.5 ps and +11.5 ps over the port paths.
    * - the same with the shift SDC
-     - setup +3,453.8 ps at SS and hold +9.9 ps at FF
+     - setup +3,538.2 ps at SS and hold +10.6 ps at FF
    * - slice netlist, SPEF and SDC
      - setup +27.3 ps at SS and hold +12.9 ps at FF in func, hold +12.9 ps at FF in shift
    * - top LEF and Liberty alone, in a wrapper of the same ports, one corner a session
-     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +4.5 ps at SS and hold by +5.3 ps at FF (TT +97.5 and +16.6 ps).
+     - 2,302 pins, as many as the netlist's port bits. With the outside registers clocked at the reference register's arrival, port paths meet setup by +5.9 ps at SS and hold by +9.8 ps at FF (TT +107.9 and +19.9 ps).
    * - slice LEF and Liberty alone
      - 582 pins, as many as the netlist's port bits. Port paths meet setup by +28.2 ps at SS and hold by +18.3 ps at FF.
 
-The models agree with the netlists on the same port paths within 5.6 ps. The top's model is 0.9 ps more optimistic in setup at SS and 5.6 ps more pessimistic in hold at FF, and the slice's model is 0.9 ps more optimistic in setup at SS and 2.7 ps more optimistic in hold at FF. Sign-off extracts and times with its own tools. For the same top its setup figure at SS is 0.3 ps tighter (+0.5 ps) and its hold figure at FF 0.2 ps tighter (+9.7 ps), and its setup figures at TT and FF are up to 0.7 ps looser, so allow for that difference. For the slice, sign-off reads setup +31.2 ps at SS, 3.9 ps looser than this read.
+The models agree with the netlists on the same port paths within 3.3 ps at every corner. The top's model is 1.4 ps more optimistic in setup at SS and 1.7 ps more pessimistic in hold at FF, and the slice's model is 0.9 ps more optimistic in setup at SS and 2.7 ps more optimistic in hold at FF. Sign-off extracts and times with its own tools, and its whole run of commit 444da02 reads the same top tighter at every corner. It gives setup +1.9 ps at SS (2.6 ps tighter) and hold +7.0 ps at FF (3.6 ps tighter), and its setup figures at TT and FF are up to 3.6 ps tighter, so allow for that difference. For the slice, its whole run of the same commit reads setup +31.2 ps at SS, 3.9 ps looser than this read.
 
-The top has 1,385 drivers that read no parasitics, and the slice 697. Of the top's, 1,377 are the open outputs of its spare cells (17 in each of its 81 clusters), which connect to no net, and eight are carry outputs of full-adder cells whose nets have no load and no wire. The slice's are the open outputs of its 40 clusters (680) and 17 such carry outputs.
+The top has 1,387 drivers that read no parasitics, and the slice 697. Of the top's, 1,377 are the open outputs of its spare cells (17 in each of its 81 clusters), which connect to no net. The other ten are outputs of full-adder cells that drive nothing: seven carry outputs on nets with no load and no wire, and three sum outputs on no net. The slice's are the open outputs of its 40 clusters (680) and 17 full-adder carry outputs of the same kind, 16 on nets with no load and no wire and one on no net.
 
 Estimates
 ---------
@@ -479,7 +479,7 @@ The memory macros have typical Liberty views only. They are timed at every corne
 Open and listed items
 ---------------------
 
-The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs and the project's checks of the ``make signoff`` of release 1.1 (commit 3a6b91e), and from the hand-off build of that checkout.
+The top's IR drop at the slices stays open in sign-off as a fault of the command, and the project's own check stands in for it. Figures are from the whole sign-off runs of the ``make signoff`` of commit 444da02, from the project's checks run on those runs in the checkout of commit 84ef312, and from the hand-off build of commit 84ef312, whose layouts are those of commit 444da02.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +489,26 @@ The top's IR drop at the slices stays open in sign-off as a fault of the command
      - figure
      - run
    * - top's static IR drop at the slices, open in sign-off as a fault of the command
-     - sign-off reads 15.7 mV on VDD and 15.4 mV on VSS (2.240% and 2.204%) at the slices' centres, against 1.6% (11.2 mV), at 438 mW; drawn at their landings the slices read 8.52 and 8.43 mV, and the band's own cells read 10.65 mV on VDD and 9.75 mV on VSS. Estimate.
+     - sign-off reads 15.7 mV on VDD and 15.4 mV on VSS (2.240% and 2.203%) at the slices' centres, against 1.6% (11.2 mV), at 437 mW. Drawn at their landings the slices read 8.51 and 8.43 mV, and the band's own cells read 10.57 mV on VDD and 9.61 mV on VSS. Estimate.
      - top sign-off and ``make ir-feed``
    * - flat timing across the hierarchy
-     - met: worst +0.6 ps (func setup at SS), hold +9.6 ps at FF in func and in shift
+     - met: worst +4.4 ps (func setup at SS), hold +6.1 ps at FF in func and in shift
      - ``make flat-timing`` on the whole runs
    * - top's sign-off verdict
-     - SIGNOFF OPEN, 28 checks pass and ``ir`` is open as above
+     - SIGNOFF FAIL. 24 checks pass, ``ir`` is open as above, and ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` end in an error with no finding, because the constraint audit of func at SS ran past its 60-minute time-out
      - top sign-off
+   * - top's clock, constraint and exception checks
+     - a run of these four checks alone, with five times the base time-out, gives AUDIT-PENDING
+     - top sign-off of those four checks, commit c38d6ec
    * - slice's sign-off verdict
      - SIGNOFF PASS, setup +31.2 ps at SS, hold +12.4 ps at FF, IR 0.535%
      - slice sign-off
    * - top's cell count
-     - 82,280 placed, 1,539 of them spare cells, and 50,558 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
+     - 81,720 placed, 1,539 of them spare cells, and 50,484 synthesized, above the plan's first estimate of 30,000 for the top's own logic and within its corrected planned size of 100,000
      - top sign-off
    * - memory layout
      - the memory cells in the GDS are empty, because the kit has none
-     - hand-off build, commit 3a6b91e
+     - hand-off build, commit 84ef312
    * - reset and scan arcs in the Liberty views
      - ``rst_n`` and ``presetn`` carry setup and hold arcs, and ``scan_in`` a setup arc, that need chip constraints (see Timing at the ports)
-     - hand-off build, commit 3a6b91e
+     - hand-off build, commit 84ef312
