@@ -304,6 +304,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 92 edges
      - 0
      - 13,399
+   * - top, repaired RTL laid out anew
+     - 444da02
+     - sign-off
+     - +1.9
+     - 0
+     - +7.0
+     - 294 edges
+     - 0
+     - 13,311
 
 Records
 -------
@@ -323,3 +332,4 @@ Records
    release_1_0
    spare_cells
    release_1_1
+   reset_crossing_repair
