@@ -98,7 +98,7 @@ Runs named ``test=...`` are runs of the top-level testbench, and every one of th
      - medium
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in neither constraint mode. Both domains then run on ``scan_clk`` through separate trees, and the APB-to-core paths become timed paths with unbalanced insertion delays, so hold may fail.
      - A project timing script in capture mode at both corners, including the crossings.
-     - the capture timing script, so far on the placed top with ideal clocks only (setup met by 3.7 ns, the crossings' hold by 35.4 ps at FF, run record Top placement), to be run again after the clock tree
+     - the capture timing script, which fails the top's stages after the clock tree and on the final layout on negative setup or hold slack in any group (final layout of commit 444da02: the crossings' hold met by 71.1 ps at FF, run record Bitmap-store hold and core reset crossing)
    * - R18
      - medium
      - Reverse mode could return stale bytes from the banks in row bytes that no field maps, and stale null flags in header bits of columns without a bitmap.

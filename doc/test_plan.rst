@@ -120,7 +120,7 @@ Project checks
      - built (``make flat-timing``). On the sign-off runs of commits c224954 and c61d2b1, paths between registers meet (hold +9.4 ps at FF) and func setup meets by 20.4 ps at SS. Hold from ``out_ready`` into the skid misses by 9.8 ps in func and 2.0 ps in shift at FF, listed in the pending list
    * - capture timing
      - Times capture mode (``test_mode`` = 1, ``scan_en`` = 0) at both corners, including the paths between the APB and core domains.
-     - built. Runs at every stage from the clock tree on. On the routed top it meets hold by 83.3 ps from APB to core and 53.3 ps from core to APB at FF (run record Top clock tree and routing, R17)
+     - built. Runs on the top after the clock tree and on the final layout, and fails the stage on negative setup or hold slack in any group, or on a group with no paths. On the routed top of commit 444da02 it meets hold at FF by 10.6 ps between registers, 71.1 ps from APB to core and 71.7 ps from core to APB (run record Bitmap-store hold and core reset crossing, R17)
    * - floorplan and scan check
      - Runs on the placed design and the flow's settings: utilization, keep-outs, row pieces, pin sides, macro orientation, chain count and balance, chain ends and routing layers.
      - passes at both levels (slice 55.7% utilization, chains 0.0% apart; top chains 1.7% apart)
