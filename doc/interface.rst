@@ -244,7 +244,7 @@ Registers are 32 bits wide. Bits that the table does not name read 0, and writes
      - RW
      - the schema store: entry e at 0x800 + 8e (bits 31 to 0) and 0x804 + 8e (bits 63 to 32)
 
-``ID`` and ``CONFIG`` live in the APB domain and answer without wait states. The one exception follows an APB reset. The APB registers leave reset at the second rising ``pclk`` edge after ``presetn`` rises, so an access whose setup phase ends at that edge takes one wait state. ``COMMIT``, ``STATUS`` and ``SCHEMA`` live in the core domain. Each such access crosses to the core and back through a request/acknowledge handshake, so it takes wait states (a few ``pclk`` cycles, longer while a commit loads the tables). While the core is in reset, every access to them ends with ``apb_pslverr`` and has no effect.
+``ID`` and ``CONFIG`` live in the APB domain and answer without wait states. The one exception follows an APB reset. The APB registers leave reset at the second rising ``pclk`` edge after ``presetn`` rises, so an access whose setup phase ends at that edge takes one wait state. ``COMMIT``, ``STATUS`` and ``SCHEMA`` live in the core domain. Each such access crosses to the core and back through a request/acknowledge handshake, so it takes wait states (a few ``pclk`` cycles, longer while a commit loads the tables). While the APB side sees the core in reset (see Resets), every access to them ends with ``apb_pslverr``.
 
 Schema store
 ~~~~~~~~~~~~
