@@ -446,7 +446,7 @@ To time the hierarchy flat, link the top's netlist with the slice's netlist and 
 Read-back
 ---------
 
-``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit 84ef312, whose layouts are those of commit 444da02, made in the checkout after the ``make signoff`` of commit 444da02. Every layout stage was up to date against that checkout, each manifest names commit 84ef312 with a clean tree, and each manifest's sign-off line names the level's whole run on the same GDS.
+``make handoff-check`` reads every view back and fails when a read fails. The figures below come from the hand-off build of commit 84ef312, whose layouts are those of commit 444da02, made in the checkout after the ``make signoff`` of commit 444da02. The hand-off build of release 1.2 (commit 9818d09) found every layout and view stage up to date against it, so it holds the same files, and its read-back passed the same 12 reads. Each manifest of that build names commit 9818d09 with a clean tree. Its sign-off line names the slice's whole run (SIGNOFF PASS) and the top's release run (SIGNOFF FAIL, on its open IR item and its record check), each on the same GDS.
 
 .. list-table::
    :header-rows: 1

@@ -313,6 +313,24 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 294 edges
      - 0
      - 13,311
+   * - slice, release 1.2, release checkout
+     - 9818d09
+     - sign-off
+     - +31.2
+     - 0
+     - +12.4
+     - 27 edges of one track
+     - 0
+     - 9,482
+   * - top, release 1.2, release run
+     - 9818d09
+     - sign-off
+     - +1.9
+     - 0
+     - +7.0
+     - 294 edges
+     - 0
+     - 13,311
 
 Records
 -------
@@ -333,3 +351,4 @@ Records
    spare_cells
    release_1_1
    reset_crossing_repair
+   release_1_2
